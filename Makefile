@@ -34,9 +34,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SDC_INPUTS       = flow/bogra_bme_flow.sdc constraints/bogra_bme_func.sdc
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.v)) $(SDC_INPUTS)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl $(SDC_INPUTS)
-PLACE_INPUTS     = flow/scan_stitch.tcl flow/io_placement.tcl flow/post_detail_place.tcl
+PLACE_INPUTS     = flow/scan_stitch.tcl flow/io_placement.tcl flow/reset_feedthrough.tcl \
+                   flow/post_detail_place.tcl
 CTS_INPUTS       = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_arrival.tcl \
-                   flow/axi_clock_balance.tcl $(SDC_INPUTS)
+                   flow/axi_clock_balance.tcl flow/scan_reorder.tcl $(SDC_INPUTS)
 ROUTE_INPUTS     =
 FINAL_INPUTS     = flow/final_rc.tcl flow/final_timing.tcl flow/clock_arrival.tcl
 
@@ -133,6 +134,15 @@ check-utilization: final
 
 check-loop: final
 	BME_ODB=$(RESULTS)/6_final.odb BME_SPEF=$(RESULTS)/6_final.spef $(CHECK_OPENROAD) scripts/accumulator_loop.tcl
+
+# Hold repair buffers by endpoint class, on any stage's database after the
+# clock tree (HOLD_ODB=4_cts.odb, 5_1_grt.odb or 6_final.odb).
+HOLD_ODB ?= 6_final.odb
+
+.PHONY: report-hold
+
+report-hold:
+	BME_ODB=$(RESULTS)/$(HOLD_ODB) $(CHECK_OPENROAD) scripts/hold_classes.tcl
 
 own-checks: final
 	@failed=""; \

@@ -71,7 +71,13 @@ export MACRO_ROWS_HALO_Y      = 1
 export POST_FLOORPLAN_TCL     = flow/scan_insert.tcl
 export PDN_TCL                = flow/pdn.tcl
 
-export HOLD_SLACK_MARGIN      = 15
+# Hold margin in ps on top of the SDC's 8 ps hold uncertainty, from the
+# runs' own figures: the last hold repair (at global route) ended 5.7 ps
+# above the final hold in runs pd and r2 (+15.0 to +9.3, and +9.1), the
+# flow's final hold was within 0.5 ps of sign-off's (+9.3 and +9.8 in run
+# pd, +9.1 and +9.1 in r2), and a block's hold reads 4 to 6 ps worse in
+# flat timing at a chip top than alone. 6 + 0.5 + 6 rounds up to 13.
+export HOLD_SLACK_MARGIN      = 13
 export SETUP_SLACK_MARGIN     = 0
 
 # ---------------------------------------------------------------------------
@@ -87,6 +93,7 @@ export GPL_TIMING_DRIVEN      = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL   = flow/io_placement.tcl
 export PLACE_PINS_ARGS        = -min_distance 2 -min_distance_in_tracks
+export PRE_DETAIL_PLACE_TCL   = flow/reset_feedthrough.tcl
 export POST_DETAIL_PLACE_TCL  = flow/post_detail_place.tcl
 
 # ---------------------------------------------------------------------------

@@ -187,6 +187,12 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] axi_clock_balance.tcl]
 
 detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Scan chain order against the built tree
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # ---------------------------------------------------------------------------
 # Constraints against the built tree
@@ -207,7 +213,20 @@ report_clock_spread axi_clk [all_registers -clock axi_clk -clock_pins]
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
-repair_timing_helper
+# Setup first, with the flow's cell list. Hold is repaired next with the
+# platform's delay cells (HB1xp67 to HB4xp67, LVT) allowed as well: the
+# hold repair picks the buffer with the most delay per area, and HB4xp67
+# gives 2.6 times the delay of BUFx2 for 1.4 times its area at FF. The
+# setup repair above never sees them.
+repair_timing_helper -setup
+
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+if {![llength $delay_cells]} {
+  error "no HB delay cells in the libraries"
+}
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 
 detailed_placement
 check_placement -verbose
