@@ -1,9 +1,8 @@
 # ===========================================================================
 # hold_classes.tcl : hold repair buffers by endpoint class
 # ===========================================================================
-# Reads a database after hold repair and sorts every cell that the repair
-# inserted (instance names hold*) by what its chain drives and where the
-# chain starts:
+# Sorts every cell that hold repair inserted (instances hold<n>, with or
+# without a module path) by what its chain drives and where it starts:
 #
 #   macro     an input pin of a memory macro (data, address, enables)
 #   scan      a scan input (SI) of a scan flop: a shift path
@@ -59,8 +58,9 @@ if {[catch {
     }
   }
 
+  # Cells inserted inside a module carry its path (u_regfile/hold123).
   proc is_hold {inst} {
-    string match hold* [$inst getName]
+    regexp {(^|/)hold[0-9]+$} [$inst getName]
   }
   proc output_net {inst} {
     foreach iterm [$inst getITerms] {
@@ -86,7 +86,7 @@ if {[catch {
     }
   }
   if {![llength $buffers]} {
-    error "no hold buffer (hold*) in $odb_file"
+    error "no hold buffer (hold<n>) in $odb_file"
   }
 
   # Chain heads: hold buffers whose input is not driven by another one.
