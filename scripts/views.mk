@@ -2,21 +2,154 @@
 # views.mk : hand-off views of bogra_bme
 # ===========================================================================
 
-.PHONY: views
+.PHONY: views views-only view-files view-signoff view-checks \
+        view-check-lef view-check-liberty view-check-sdc
 
-# Hand-off views, copied from the final stage under their block name. Each
-# timing view is written in a session of its own, because with both corners
-# loaded the fast view takes the slow clock-to-output.
-VIEWS = build/views
+# ---------------------------------------------------------------------------
+# Folders and tools
+# ---------------------------------------------------------------------------
+# views-only builds from any results folder and sign-off run, without the
+# flow's stage targets:
+#   make views-only VIEW_RESULTS=DIR SIGNOFF_RUN=DIR VIEWS=DIR
+VIEWS        ?= build/views/bogra_bme
+VIEW_WORK    ?= $(dir $(VIEWS))work
+VIEW_RESULTS ?= $(RESULTS)
+SIGNOFF_RUN  ?= $(SIGNOFF_HOME)/bogra_bme
+VIEW_JOBS    ?= 3
+
+VIEW_PYTHON   = $(or $(PYTHON_EXE),python3)
+VIEW_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+VIEW_STA      = sta -no_init -no_splash -threads 1 -exit
+
+VIEW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+VIEW_NLDM     = $(VIEW_PLATFORM)/lib/NLDM
+
+VIEW_CORNERS  = SS TT FF
+VIEW_MODES    = func shift
+
+# Reset feed-throughs that every timing model must carry
+VIEW_ARCS     = core_rst_n:desc_ready axi_rst_n:s_axil_awready \
+                axi_rst_n:s_axil_wready axi_rst_n:s_axil_arready
+
+# ---------------------------------------------------------------------------
+# Libraries by corner
+# ---------------------------------------------------------------------------
+# Every flavour is read, as in sign-off. The clock gate's SEQ view loses
+# the 'when' of its CLK to GCLK fall arc (ENA or SE high): with scan_en
+# held high in shift mode, OpenSTA otherwise passes no edge and leaves the
+# gated registers untimed. Sign-off times them with the same change.
+VIEW_VTS      = RVT LVT SLVT
+VIEW_SEQ      = $(foreach vt,$(VIEW_VTS),$(foreach corner,$(VIEW_CORNERS),\
+                  $(VIEW_WORK)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+view_libs = $(foreach vt,$(VIEW_VTS),\
+              $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(VIEW_NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)) \
+              $(VIEW_WORK)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+            $(VIEW_NLDM)/fakeregfile_128x64.lib $(VIEW_NLDM)/fakeram7_128x64.lib
+
+view_mode   = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+$(VIEW_WORK)/liberty/%.lib: $(VIEW_NLDM)/%.lib
+	@mkdir -p $(@D)
+	awk 'previous ~ /timing_type : combinational_fall;/ && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {print ""; next} \
+	     {print; previous = $$0}' $< > $@
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+VIEW_SDC     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bogra_bme_$(mode)_$(corner).sdc))
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bogra_bme_$(corner).lib)
+VIEW_SLACK   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/slack_$(mode)_$(corner).log))
+VIEW_FILES   = $(VIEWS)/bogra_bme.gds $(VIEWS)/bogra_bme.v $(VIEWS)/bogra_bme.spef \
+               $(VIEWS)/bogra_bme.lef $(VIEW_SDC) $(VIEW_LIBERTY)
 
 views: final
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds  $(VIEWS)/bogra_bme.gds
-	cp $(RESULTS)/6_final.v    $(VIEWS)/bogra_bme.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/bogra_bme.spef
-	cp constraints/bogra_bme_func.sdc constraints/bogra_bme_shift.sdc $(VIEWS)/
-	for corner in slow fast; do \
-	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=$$corner do-generate_abstract && \
-	  cp $(RESULTS)/bogra_bme_$$corner.lib $(VIEWS)/bogra_bme_$$corner.lib || exit 1; \
-	done
-	cp $(RESULTS)/bogra_bme.lef $(VIEWS)/bogra_bme.lef
+	@$(MAKE) --no-print-directory views-only
+
+views-only:
+	rm -rf $(VIEWS) $(VIEW_WORK)
+	mkdir -p $(VIEWS) $(VIEW_WORK)
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) view-files
+	$(MAKE) --no-print-directory view-signoff
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) $(VIEW_SLACK)
+	@$(MAKE) --no-print-directory view-checks
+
+view-files: $(VIEW_FILES)
+
+$(VIEWS)/bogra_bme.gds: $(VIEW_RESULTS)/6_final.gds
+	cp $< $@
+
+$(VIEWS)/bogra_bme.v: $(VIEW_RESULTS)/6_final.v
+	cp $< $@
+
+# One SPEF serves every corner. The kit has one set of extraction rules,
+# and sign-off reads the same parasitics at SS, TT and FF.
+$(VIEWS)/bogra_bme.spef: $(VIEW_RESULTS)/6_final.spef
+	cp $< $@
+
+$(VIEWS)/bogra_bme.lef: $(VIEW_RESULTS)/6_final.odb scripts/view_lef.tcl
+	BME_ODB=$< BME_LEF=$@ $(VIEW_OPENROAD) scripts/view_lef.tcl > $(VIEW_WORK)/lef.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/lef.log; exit 1; }
+
+# Constraints of each mode and corner, with the port budgets resolved on
+# the final layout. The func SDC without driving cells or case analysis
+# also goes to the timing model.
+$(VIEWS)/bogra_bme_%.sdc: $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef $(VIEW_SEQ) \
+                          constraints/bogra_bme_func.sdc constraints/bogra_bme_shift.sdc \
+                          scripts/view_sdc.tcl scripts/view_sdc.py
+	BME_MODE=$(call view_mode,$*) BME_CORNER=$(call view_corner,$*) BME_RAW=$(VIEW_WORK)/timer_$* \
+	BME_LIBS='$(strip $(call view_libs,$(call view_corner,$*)))' BME_ROOT=$(CURDIR) \
+	BME_ODB=$(VIEW_RESULTS)/6_final.odb BME_SPEF=$(VIEW_RESULTS)/6_final.spef \
+	  $(VIEW_OPENROAD) scripts/view_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
+	@grep '^view_sdc' $(VIEW_WORK)/sdc_$*.log
+	$(VIEW_PYTHON) scripts/view_sdc.py $(VIEW_WORK)/timer_$* $(call view_mode,$*) $(call view_corner,$*) $@ \
+	  $(if $(filter func,$(call view_mode,$*)),--model $(VIEW_WORK)/model_$*.sdc)
+
+# Each corner in a session of its own: with several corners loaded, the
+# fast model takes the slow clock-to-output.
+$(VIEWS)/bogra_bme_%.lib: $(VIEWS)/bogra_bme_func_%.sdc $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef \
+                          scripts/view_liberty.tcl
+	BME_CORNER=$* BME_LIBS='$(strip $(call view_libs,$*))' BME_SDC=$(VIEW_WORK)/model_func_$*.sdc \
+	BME_ODB=$(VIEW_RESULTS)/6_final.odb BME_SPEF=$(VIEW_RESULTS)/6_final.spef BME_LIBERTY=$@ \
+	  $(VIEW_OPENROAD) scripts/view_liberty.tcl > $(VIEW_WORK)/liberty_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/liberty_$*.log; exit 1; }
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Sign-off reports
+# ---------------------------------------------------------------------------
+view-signoff:
+	$(VIEW_PYTHON) scripts/view_signoff.py $(SIGNOFF_RUN) $(VIEWS)/signoff
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+# Each prints its figures and ends with PASS or FAIL.
+$(VIEW_WORK)/slack_%.log: $(VIEWS)/bogra_bme_%.sdc $(VIEWS)/bogra_bme.v $(VIEWS)/bogra_bme.spef scripts/view_slack.tcl
+	BME_MODE=$(call view_mode,$*) BME_CORNER=$(call view_corner,$*) \
+	BME_LIBS='$(strip $(call view_libs,$(call view_corner,$*)))' BME_SDC=$< \
+	BME_NETLIST=$(VIEWS)/bogra_bme.v BME_SPEF=$(VIEWS)/bogra_bme.spef \
+	  $(VIEW_STA) scripts/view_slack.tcl > $@.partial 2>&1 \
+	  || { tail -20 $@.partial; exit 1; }
+	mv $@.partial $@
+
+view-check-lef:
+	$(VIEW_PYTHON) scripts/view_check_lef.py $(VIEWS)/bogra_bme.lef $(VIEWS)/bogra_bme.gds \
+	  --lyt $(VIEW_PLATFORM)/KLayout/asap7.lyt
+
+view-check-liberty:
+	$(VIEW_PYTHON) scripts/view_check_liberty.py $(addprefix --arc ,$(VIEW_ARCS)) $(VIEW_LIBERTY)
+
+view-check-sdc:
+	$(VIEW_PYTHON) scripts/view_check_sdc.py --report $(SIGNOFF_RUN)/report.json \
+	  $(foreach mode,$(VIEW_MODES),--constraints constraints/bogra_bme_$(mode).sdc) $(VIEW_SLACK)
+
+view-checks:
+	@failed=""; \
+	for check in lef liberty sdc; do \
+	  $(MAKE) --no-print-directory view-check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views: FAIL ($${failed# })"; exit 1; fi; \
+	echo "views: PASS, $(VIEWS)"

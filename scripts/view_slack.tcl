@@ -1,0 +1,60 @@
+# ===========================================================================
+# view_slack.tcl : worst slack of the hand-off views in OpenSTA
+# ===========================================================================
+
+set mode   $::env(BME_MODE)
+set corner $::env(BME_CORNER)
+
+foreach file $::env(BME_LIBS) {
+  read_liberty $file
+}
+read_verilog $::env(BME_NETLIST)
+link_design bogra_bme
+read_sdc $::env(BME_SDC)
+read_spef $::env(BME_SPEF)
+
+# Timer settings that are no SDC command, as in sign-off
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "view_slack: FAIL: cannot read report_parasitic_annotation"
+  exit 1
+}
+
+# ---------------------------------------------------------------------------
+# Worst slack
+# ---------------------------------------------------------------------------
+# Register and output ends apart, as sign-off reports them. A group's
+# worst register end comes after its output ends at most, and there are
+# fewer than 200 of those.
+proc worst {side ends} {
+  if {$ends eq "output"} {
+    set paths [sta::find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  } else {
+    set paths [sta::find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1]
+  }
+  set worst ""
+  foreach path $paths {
+    if {([$path pin] ne "NULL" && [[$path pin] is_top_level_port]) != ($ends eq "output")} continue
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.4f $worst]}]
+}
+
+set setup  [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+set hold   [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+puts "view_slack: $mode $corner unannotated $unannotated"
+puts "view_slack: $mode $corner setup $setup hold $hold\
+  register_setup [worst max register] output_setup [worst max output]\
+  register_hold [worst min register] output_hold [worst min output]"
