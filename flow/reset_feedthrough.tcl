@@ -90,9 +90,11 @@ foreach {reset outputs} $feedthroughs {
   }
   set reset_net [$reset_bterm getNet]
 
-  # Branch buffer at the reset pin
-  set branch [odb::dbInst_create $block $branch_master "${reset}_ready_branch"]
-  set branch_net [odb::dbNet_create $block "${reset}_ready_branch"]
+  # Branch buffer at the reset pin. The net must not share the buffer's
+  # name, because SPEF readers take its nodes (name:index) for the
+  # buffer's pins and drop them.
+  set branch [odb::dbInst_create $block $branch_master "${reset}_ready_buffer"]
+  set branch_net [odb::dbNet_create $block "${reset}_to_ready"]
   [ft_input $branch] connect $reset_net
   [ft_output $branch] connect $branch_net
   lassign [ft_beside_pin $reset_bterm] x y
