@@ -24,6 +24,7 @@ if {$branch_master eq "NULL"} {
   utl::error FLW 941 "BUFx4_ASAP7_75t_L not found"
 }
 
+set untouched {}
 set feedthroughs {
   core_rst_n {desc_ready}
   axi_rst_n  {s_axil_awready s_axil_wready s_axil_arready}
@@ -154,14 +155,16 @@ foreach {reset outputs} $feedthroughs {
     foreach inst [list $out_buffer $gate] {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
     }
-    $gate_net setDoNotTouch 1
-    $out_net setDoNotTouch 1
+    lappend untouched $out_buffer $gate $gate_net $out_net
     utl::report [format "Reset feed-through %s -> %s: %s (%s) off %d tree buffers, branch %s" \
       $reset $output [$gate getName] [[$gate getMaster] getName] $levels [$branch getName]]
   }
-  $branch setDoNotTouch 1
-  $branch_net setDoNotTouch 1
-  $reset_net setDoNotTouch 1
+  lappend untouched $branch $branch_net $reset_net
+}
+
+# Supply pins first: global_connect leaves dont_touch cells alone.
+global_connect
+foreach object $untouched {
+  $object setDoNotTouch 1
 }
