@@ -71,13 +71,12 @@ export MACRO_ROWS_HALO_Y      = 1
 export POST_FLOORPLAN_TCL     = flow/scan_insert.tcl
 export PDN_TCL                = flow/pdn.tcl
 
-# Hold margin in ps on top of the SDC's 8 ps hold uncertainty, from the
-# runs' own figures: the last hold repair (at global route) ended 5.7 ps
-# above the final hold in runs pd and r2 (+15.0 to +9.3, and +9.1), the
-# flow's final hold was within 0.5 ps of sign-off's (+9.3 and +9.8 in run
-# pd, +9.1 and +9.1 in r2), and a block's hold reads 4 to 6 ps worse in
-# flat timing at a chip top than alone. 6 + 0.5 + 6 rounds up to 13.
-export HOLD_SLACK_MARGIN      = 13
+# Hold margin in ps on top of the SDC's 8 ps hold uncertainty, from run
+# c1's own figures: the last hold repair (at global route) ended 6.8 ps
+# above the flow's final hold (+13.0 to +6.2 ps), sign-off read 1.9 ps less
+# than the flow (+4.3 ps), and a block's hold reads 4 to 6 ps worse in flat
+# timing at a chip top than alone. 6.8 + 1.9 + 6 rounds up to 15.
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # ---------------------------------------------------------------------------
