@@ -51,7 +51,7 @@ if {[catch {
 
   report_checks -path_delay max -from $starts -to $ends -group_path_count 3 \
     -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
-  report_checks -path_delay max -from $starts -to $ends -group_path_count 20 \
+  report_checks -path_delay max -from $starts -to $ends -group_path_count 100000 \
     -endpoint_path_count 1 -format end
 
   set worst [sta::worst_slack_cmd max]
