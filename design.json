@@ -62,10 +62,10 @@
       "+test=resets",
       "+test=results",
       "+test=registers",
+      "+test=drop_count",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=3 +seeds=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -304,15 +304,67 @@ visited fewer than four beams leaves the remaining slots invalid, with
 beam and sums 0. A beam with zero signal is still reported. The pass also
 writes zero to every word, so the stores start the next sweep at zero.
 
-Results are ready at most 300 core cycles after the sweep's last measured
-beat. At that point the new set is loaded into the result registers of
-every panel at once, ``RESULT_SWEEP`` takes the sweep's number, and
+Results are ready 153 to 158 core cycles after the sweep's last measured
+beat, within the specification's limit of 300, at the edges given in
+section 4.8. At that point the new set is loaded into the result registers
+of every panel at once, ``RESULT_SWEEP`` takes the sweep's number, and
 ``DONE`` is set. The set is then held, whatever later sweeps do, until
 firmware writes 1 to ``STATUS.DONE``. A sweep that finishes while a set is
 held is dropped, ``SWEEP_COUNT`` still counts it, and ``OVERRUN`` is set.
 If the write of 1 to ``STATUS.DONE`` takes effect in the same core cycle
 in which a sweep finishes, the held set is freed first: the new set is
 loaded, ``DONE`` stays set, and ``OVERRUN`` is not set.
+
+4.8 Result timing
+-----------------
+
+The result timing is fixed by the pipeline. It is counted in rising edges
+of ``core_clk`` from edge 0, the edge at which the sweep's last measured
+beat is taken (``re_tvalid`` high with the beat that ends the sweep's last
+burst, by ``re_tlast`` or by ``length``). An output is listed at the first
+edge at which it is sampled high, so an output driven by edge n is listed
+at n + 1. The events of a sweep that has no ZP element in its last four
+edges and closes no group in its last five are listed below.
+
+==========================  =====  ==================================================
+Event                       Edge   Condition
+==========================  =====  ==================================================
+``DONE`` set                152    The result registers are free; otherwise
+                                   ``OVERRUN`` is set at the same edge
+``desc_ready`` high         152    ``CTRL.ENABLE`` set
+``irq`` high                153    ``DONE`` enabled in ``IRQ_ENABLE`` and ``irq`` low
+                                   before
+==========================  =====  ==================================================
+
+A ``STATUS`` read returns ``DONE`` = 1 when its read data is registered at
+the ``DONE`` edge or later. With the register file idle, the read data is
+registered at the first AXI edge after the address handshake.
+``desc_ready`` is low from the handshake of the sweep's last descriptor
+until its edge.
+
+Work still in the lanes at edge 0 delays all three events by the same
+d = max(0, z + 4, s + 5) cycles. Here z is the edge at which the sweep's
+last ZP element is taken, and s the edge at which the beat that closes its
+last group is taken, both counted from edge 0 and so zero or negative. A
+group sum whose closing beat is followed on the next edges by ZP elements
+waits for the squarers, and its closing then counts at the edge of the last
+of those ZP elements. So d is at most 5. The usual endings of a sweep are
+listed below.
+
+=================================================  ========================  =====
+Ending of the sweep's last burst                   ``DONE``, ``desc_ready``  irq
+=================================================  ========================  =====
+A group closes on the last beat                    157                       158
+A ZP element on the last beat, no group closing    156                       157
+in the last five edges
+Neither within the last five edges                 152                       153
+=================================================  ========================  =====
+
+Note that a partial group always closes on the last beat of its burst, so
+a last burst that holds NZP elements mostly ends with d = 5. The timing
+does not depend on the beams visited, the number and lengths of the
+bursts, ``GROUP.SUBBAND_WIDTH``, a held result set or register accesses,
+and the panels rank in parallel.
 
 5. Register file
 ================

@@ -344,7 +344,10 @@ by the receiving side of each crossing after the sender has been reset.
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1,
 both clocks at 100 MHz). Every flip-flop is a scan flip-flop, in eight
 chains balanced within one flop and stitched by placement. A chain that
-changes clock tree passes a lockup latch. The clock gates are
+changes clock tree passes a lockup latch. Once the clock tree is built, the
+flops within each chain are put in a new order that favours hops towards
+an earlier or equal clock arrival, because a hop towards a later one needs
+hold buffers. The clock gates are
 ``bme_clock_gate`` instances with their test enable on ``scan_en``: one for
 each lane's pipeline, each panel's accumulator and ranker, and the result
 registers.
@@ -395,6 +398,11 @@ Sequence store       x 18.36, y 78.0, in panel 2's stripe  ``fakeram7_128x64``, 
 South strip          y 2.16 to 72.0                        Scan sequencer, Gold generator, descriptor
                                                            logic, register file beside the AXI pins
 ===================  ====================================  ==============================================
+
+The regions place the macros and pins. Standard cells are not fenced, and
+the placer puts them by wire length and density. In run c2 most of panel
+2's front end lies in the south strip, below its own stripe (see the layout
+picture), and every path met timing there.
 
 Every macro pin of both kinds lies on the west edge of its master (M4), so
 R0 faces the pins west and MY faces them east. Rows between a macro and an
@@ -479,5 +487,5 @@ Clock insertion and skew          350 ps and 80 ps at SS                        
 Vt mix                            SLVT at most 25% of cells                       2.5% (run r2)
 Static IR drop                    3% per rail                                     1.83% (so3)
 Throughput                        two subcarriers per panel per cycle             2.0000 (bench workload)
-Result latency                    at most 300 cycles                              153 cycles (bench workload)
+Result latency                    at most 300 cycles                              153 to 158 cycles (bench)
 ================================  ==============================================  ==================================

@@ -16,61 +16,123 @@ files in tests/cases.
 1. Runs
 =======
 
-The twelve runs are listed below with their length in core cycles (bench
-build of the current RTL).
+The twelve runs are listed below with their length in core cycles, as
+printed in the bench run of 2026-12-25. Seeds 3 and 4 of the random run
+share one run, with both resets between them, because the sign-off tool
+takes at most twelve runs.
 
-======================  ========  ================================================================
-Run                     Cycles    Checks
-======================  ========  ================================================================
-``workload``            102,781   Two back-to-back 16-burst sweeps as fast as accepted; prints
-                                  ``FIGURE re_per_panel_cycle`` and ``FIGURE result_latency_cycles``
-``zp_directed``         8,165     Every ZP element of a full burst updates one word; interference
-                                  saturation
-``arithmetic``          77,235    G = 2 and 48, group and field saturation, ties, same-word
-                                  spacings of 1 to 4 and mixed
-``framing``             15,089    Bursts of 1 to 3 and 3,168, ``tlast`` early and late, beats
-                                  without a descriptor, tail after a core reset
-``abort``               35,445    Abort by disable, AXI reset and ``first`` descriptor; disable
-                                  with a held descriptor, during ranking and during the last burst
-``resets``              91,983    Each reset alone and both together at minimum length, in each
-                                  cycle of a crossing transfer, first cycle after each reset
-``results``             11,369    Reads against a completion, overrun, clear against event,
-                                  acknowledge in the completion cycle
-``registers``           15,703    Reset values, strobes, store window, back-to-back accesses
-``random``, seeds 1-4   128,060   Random configuration and traffic with errors, aborts and resets
-======================  ========  ================================================================
+=========================  ========  ================================================================
+Run                        Cycles    Checks
+=========================  ========  ================================================================
+``workload``               102,781   Two back-to-back 16-burst sweeps as fast as accepted; prints
+                                     ``FIGURE re_per_panel_cycle`` and ``FIGURE result_latency_cycles``;
+                                     ``DONE`` read on both sides of its edge
+``zp_directed``            8,165     Every ZP element of a full burst updates one word; interference
+                                     saturation
+``arithmetic``             77,235    G = 2 and 48, group and field saturation, ties, same-word
+                                     spacings of 1 to 4 and mixed
+``framing``                15,089    Bursts of 1 to 3 and 3,168, ``tlast`` early and late, beats
+                                     without a descriptor, tail after a core reset
+``abort``                  35,445    Abort by disable, AXI reset and ``first`` descriptor; disable
+                                     with a held descriptor, during ranking and during the last burst
+``resets``                 91,983    Each reset alone and both together at minimum length, in each
+                                     cycle of a crossing transfer, first cycle after each reset
+``results``                11,369    Reads against a completion, overrun, clear against event,
+                                     acknowledge in the completion cycle
+``registers``              15,703    Reset values, strobes, store window, back-to-back accesses
+``drop_count``             68,937    ``DROP_COUNT`` reads 65,534 and 65,535, holds 65,535 through 300
+                                     more dropped beats and a sweep whose late ``tlast`` drops 40, and
+                                     counts from zero after ``BEAT_DROPPED`` is cleared
+``random``, seed 1         31,155    Random configuration and traffic with errors, aborts and resets
+``random``, seed 2         33,275    As seed 1
+``random``, seeds 3 and 4  63,693    As seed 1, seed 4 after seed 3
+=========================  ========  ================================================================
 
-2. Results
+The twelve runs take 554,830 core cycles and 3.5 s of simulation in the
+bench run of 2026-12-25, against a budget of 40 s.
+
+2. Result timing
+================
+
+The scoreboard predicts the result timing of every sweep as the interface
+specification gives it (section Result timing). It notes the edge of each
+ZP element and of each group closing, moves a closing that ZP elements
+follow on the next edges, and adds the delay d to edges 152 and 153. The
+monitor then times each completion at two ports:
+
+* ``desc_ready`` must stay low until the predicted ``DONE`` edge and be
+  high there, while ``CTRL.ENABLE`` has been set since 8 cycles before the
+  last beat.
+* ``irq`` must be high at the predicted edge when ``DONE`` is enabled and
+  ``irq`` was low one edge before. With only ``DONE`` enabled and ``irq``
+  low at the last beat, it must also stay low until then.
+
+A difference of one cycle at either port is an error, and so is a
+completion that neither port can time. The workload also reads ``STATUS``
+with its data registered at the last AXI edge before the predicted
+``DONE`` edge (first sweep, ``DONE`` must read 0) and at the first AXI edge
+from it (second sweep, ``DONE`` must read 1). Its figure
+``result_latency_cycles`` is the edge at which ``irq`` is first sampled high
+after a sweep's last beat, less the edge of that beat, for the slower of its
+two sweeps, and it must equal the prediction as well.
+
+In the bench run of 2026-12-25 every one of the 177 completions of the
+twelve runs was timed, at latencies of 153 to 158 cycles, and none differed
+from the prediction. Both workload sweeps end with no work left in the
+lanes (153 cycles). Most other sweeps close a group on their last beat (158
+cycles).
+
+3. Results
 ==========
 
-Every run passes on the RTL. The sign-off tool's mutant check (run ``mutants
-P3``) catches 27 of 30 mutants over all modules and 19 of 20 in control
-logic, and the runs reach 98.6% of the RTL's lines and 96.6% of its
-branches. The workload measures 2.0000 subcarriers per panel per cycle and
-a result latency of 153 cycles.
+Every run passes on the RTL in the bench run of 2026-12-25. Its coverage
+check finds 98.6% of the RTL's lines (725 of 735) and 96.6% of its branches
+(338 of 350) reached. The mutant figures of the mutant run of 2026-12-25
+are listed below. A mutant that a proof shows to change no output is
+replaced by another draw.
 
-3. Mutants that the ports cannot show
+==============  ================  ===============  ======================
+Sample          Caught            Bar              Proved and replaced
+==============  ================  ===============  ======================
+All modules     28 of 30 (93.3%)  85% (26 of 30)   1
+Control logic   19 of 20 (95.0%)  70% (14 of 20)   1
+==============  ================  ===============  ======================
+
+The mutant that sets the drain delay after the last burst to 6 cycles in
+place of 3 survived before the exact timing check, because the result then
+comes three cycles later, still inside the limit of 300. It is now caught
+(first failing run ``abort``), since ``desc_ready`` and ``irq`` come three
+cycles late on every sweep whose lanes are idle at its end.
+
+4. Mutants that the ports cannot show
 =====================================
 
-Four mutants survive, and the reasoning below finds no input that shows
-them at the ports. They stay listed here rather than being removed from the
-design.
+Three mutants survive in the mutant run of 2026-12-25, and the reasoning
+below finds no input that shows them at the ports. They stay listed here
+rather than being removed from the design.
 
 =================================================  =========================================================
 Mutant                                             Why no output changes
 =================================================  =========================================================
 Ranker slot 3 may shift while the slots are        A new pass starts only after the last candidate of the
-emptied                                            previous one has left, so no candidate is valid then
+emptied (``bme_ranker``)                           previous one has left, so no candidate is valid then
 Reset of stage A's valid bit removed in the        Stage R and the source register are reset at the same
-accumulator store                                  edge, and the clear pass follows every core reset
-Drain delay after the last burst 6 cycles in       Only the result latency grows by a few cycles, well
-place of 3                                         inside its limit of 300
+accumulator store (``bme_acc_store``)              edge, and the clear pass follows every core reset
 Group-close flag set by reset or flush             The extra group is empty, rounds to 0 and adds zero
+(``bme_lane_combiner``)
 =================================================  =========================================================
 
-4. Not tested
+5. Not tested
 =============
 
-``DROP_COUNT`` saturation at 0xFFFF and the wrap of ``SWEEP_COUNT`` need
-more cycles than the runs allow and are not tested. The holding register's
-bound is an assertion inside the lane combiner, checked in every run.
+The wrap of ``SWEEP_COUNT`` after 65,536 sweeps is not tested, and neither
+is ``RESULT_SWEEP`` there, which takes its value. The shortest sweep (one
+descriptor with ``first`` and ``last`` set and a one-beat burst with no
+element, offered again as soon as ``desc_ready`` returns) takes 153 core
+cycles, so the wrap needs about 10.0 million cycles. At the workload's
+120,000 cycles per second in the bench run of 2026-12-25 that is about
+85 s, over twice the time budget of all runs together, and the gate-level
+and mutant checks repeat every run.
+
+The holding register's bound is an assertion inside the lane combiner,
+checked in every run.
