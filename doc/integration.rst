@@ -7,28 +7,49 @@ Bogra-BME integration notes
 ==============================
 
 Bogra-BME is delivered as one flat ASAP7 hard macro, ``bogra_bme``, placed
-after the FFT in the FR2 receive path. This note gives what chip integration
-needs beyond the interface specification: views, clocks, resets, power and
-pin placement.
+after the FFT in the FR2 receive path. It holds three panels, each with two
+lanes and two ``fakeregfile_128x64`` accumulator banks, and one
+``fakeram7_128x64`` sequence store, so seven memory macros in all. These
+notes give what chip integration needs beyond the interface specification.
+Every figure names the run that gave it. Run c2 is the signed-off layout,
+built by ``make signoff`` from a clean checkout, and so7 is its sign-off
+run.
 
 1. Views
 ========
 
-The hand-off views are built by ``make views`` from the final database and
-are listed below.
+``make views`` writes the hand-off views from the final database and the
+sign-off run into ``build/views/bogra_bme/``, as listed below, and checks
+them.
 
-==================  ==========================================================
-View                Contents
-==================  ==========================================================
-GDS                 Layout of the macro, standard cells streamed in; the nine
-                    memory macros are black boxes of the kit
-LEF                 Abstract with pins on M4 to M7 and supply pins on M9
-Liberty             Timing views at SS, TT and FF, written one corner per
-                    session
-Netlist             Final Verilog netlist with scan chains
-SPEF                Extracted parasitics, one file per corner
-SDC                 Constraints of the ``func`` and ``shift`` modes
-==================  ==========================================================
+=============================  ===================================================
+File                           Contents
+=============================  ===================================================
+``bogra_bme.gds``              Layout, standard cells streamed in. The memory
+                               macros are the kit's abstract views.
+``bogra_bme.lef``              Abstract with the signal pins on M4 (west edge) and
+                               M5 (south edge) and the supply pins on M9
+``bogra_bme_SS.lib``           Timing model at SS, 0.63 V, 100 C
+``bogra_bme_TT.lib``           Timing model at TT, 0.7 V, 25 C
+``bogra_bme_FF.lib``           Timing model at FF, 0.77 V, 0 C
+``bogra_bme.v``                Final netlist with the scan chains
+``bogra_bme.spef``             Extracted parasitics. The kit has one set of
+                               extraction rules, so the one file serves every corner.
+``bogra_bme_<mode>_<c>.sdc``   Stand-alone constraints of the ``func`` and
+                               ``shift`` modes at SS, TT and FF
+``signoff/``                   Verdict, report.json, timing reports, IR drop and
+                               DRC summaries of the sign-off run
+=============================  ===================================================
+
+Each timing model is written in a session of its own, from an SDC without
+``set_driving_cell``, so that no input driver's delay is counted into its
+arcs. The stand-alone SDC gives every port budget as a plain number. The
+block's own constraints measure each budget from the mean clock arrival at
+the registers, and in the hand-off SDC that arrival is resolved on the final
+layout and added in, one file for each corner. OpenSTA with the netlist,
+the SPEF and these files gives the sign-off run's worst slack within 1 ps
+(``make views`` checks it). The LEF is checked against the GDS for size,
+pin names, pin layers and pin edges.
 
 The memory macros have typical timing views only. Every timing figure that
 depends on them is an estimate.
@@ -36,26 +57,95 @@ depends on them is an estimate.
 2. Clocks
 =========
 
-``core_clk`` and ``axi_clk`` both enter at the southwest corner.
+``core_clk`` and ``axi_clk`` both enter at the west end of the south edge.
 ``axi_clk`` must be ``core_clk`` divided by two in the modem's clock
-controller, with its rising edges on rising edges of ``core_clk``, and with
-the two clock roots skew-balanced at the macro's pins. The macro times every
-path between the two domains as a synchronous path and has no synchronizer.
-Unrelated or drifting clocks on these pins are not supported.
+controller, with its rising edges on rising edges of ``core_clk``. The
+macro times every path between the two domains as a synchronous path and
+has no synchronizer, so unrelated or drifting clocks on these pins are not
+supported.
 
-The macro's own core clock tree has at most 350 ps of insertion delay and at
-most 80 ps of skew at the SS corner. The AXI tree is delayed at its root to
-match the core tree at the register file.
+The insertion delays of run c2, from the clock port to the register and
+macro clock pins with extracted parasitics, are listed below. The chip's
+clock tree must balance each root to its mean insertion, and the two roots
+to each other within the hold margin of section 4.
 
-3. Resets
-=========
+================================  ===========  ===========
+Figure (run c2)                   SS           FF
+================================  ===========  ===========
+``core_clk`` insertion, min       255.7 ps     162.3 ps
+``core_clk`` insertion, mean      269.1 ps     170.7 ps
+``core_clk`` insertion, max       284.3 ps     186.0 ps
+``axi_clk`` insertion, mean       276.5 ps     159.0 ps
+================================  ===========  ===========
+
+The AXI tree is delayed at its root by a chain of buffers, so that its mean
+arrival at the register file matches that of ``core_clk`` there.
+
+3. Resets and feed-throughs
+===========================
 
 Both resets are synchronous and active low. ``core_rst_n`` must be driven
 from ``core_clk`` and held for at least four ``core_clk`` cycles, and
 ``axi_rst_n`` from ``axi_clk`` for at least two ``axi_clk`` cycles. After a
 scan test both resets must be applied before functional operation.
 
-4. Test
+Each reset also reaches the ready outputs of its domain through one AND
+gate, so these are combinational paths through the macro. Each has a
+branch of its own from the reset pin to the gate, which sits at the output
+pin. The budgets that each path leaves outside the macro, and its delay
+inside, are listed below (the timing models carry the same arcs).
+
+===================================  ===========  ===========  =============  ==============
+Path                                 Before (in)  After (out)  Inside budget  Inside (c2)
+===================================  ===========  ===========  =============  ==============
+``core_rst_n`` to ``desc_ready``     150 ps       450 ps       370 ps         132 ps
+``axi_rst_n`` to ``s_axil_*ready``   300 ps       900 ps       770 ps         122 to 149 ps
+===================================  ===========  ===========  =============  ==============
+
+The inside budget is the clock period less both outside budgets and the
+30 ps of setup uncertainty. The outside budgets count from the mean clock
+arrival at the registers. The inside delays are at SS with sign-off's
+parasitics of run c2, from the input pin to the output pin, and leave
++238 ps (core) and +621 ps (AXI) of slack.
+
+4. Hold margin
+==============
+
+The SDC holds 8 ps of hold uncertainty on every clock, and the hold repair
+inside the macro works to a further 15 ps. That margin covers the loss from
+the repair to the routed layout (6.8 ps in run c1), the difference between
+the flow's timer and sign-off (1.9 ps) and the 4 to 6 ps by which a block's
+hold reads worse in flat timing at a chip top. The worst hold slack at FF in
+run c2 is +10.7 ps at sign-off (run so7).
+
+5. Pins
+=======
+
+The pins are on two edges, as listed below from the final layout of run c2
+(script ``pin_map.tcl``). Within a group the pin placer orders the pins by
+the logic that they reach. Spans run along the edge, from the south-west
+corner.
+
+========================  =====  ==========  ======  ==================
+Ports                      Pins  Edge        Layer   Span (um)
+========================  =====  ==========  ======  ==================
+re_tdata[0:63]               64  west        M4      139.26 to 145.31
+re_tdata[64:127]             64  west        M4      105.66 to 123.52
+re_tdata[128:191]            64  west        M4      72.06 to 105.56
+desc_data[31:0]              32  west        M4      68.60 to 71.96
+desc_valid, desc_ready        2  west        M4      70.81 to 71.87
+re_tvalid, re_tlast           2  west        M4      69.47 to 71.00
+core_clk, axi_clk             2  south       M5      2.36 to 7.74
+core_rst_n, axi_rst_n         2  south       M5      7.84 to 7.93
+scan_in[7:0]                  8  south       M5      10.04 to 58.24
+scan_out[7:0]                 8  south       M5      12.54 to 58.04
+scan_en                       1  south       M5      46.43 to 46.43
+s_axil_*                    106  south       M5      58.33 to 68.51
+irq                           1  south       M5      68.12 to 68.12
+VDD, VSS                      2  M9 straps   M9      whole die
+========================  =====  ==========  ======  ==================
+
+6. Test
 =======
 
 Every flip-flop is a scan flip-flop. The eight chains run from
@@ -63,12 +153,16 @@ Every flip-flop is a scan flip-flop. The eight chains run from
 shift mode runs both clocks at 100 MHz in phase with ``scan_en`` high. The
 scan flops hold the inverse of their scan input, so the data seen at a
 chain's output is inverted once per flop. Clock gates are transparent while
-``scan_en`` is high.
+``scan_en`` is high. The order of the flops within each chain is set after
+the clock tree is built, so it follows the layout and not the RTL.
 
-5. Power
+7. Power
 ========
 
-The supply pins ``VDD`` and ``VSS`` are on the M9 mesh. The static IR drop
-budget of the macro is 3% of the supply on each rail, computed with 2.5 mW
-for each accumulator macro and 1.2 mW for the sequence store. Any drop in
-the chip's own grid comes on top of this budget.
+The supply pins ``VDD`` and ``VSS`` are M9 straps over the whole macro. The
+static IR drop budget of the macro is 3% of the supply on each rail. In run
+c2 the worst drop is 1.83% (12.8 mV) on VDD and 0.85% on VSS (run so7),
+so the macro uses 61% of that budget on VDD, with the workload's 66.6 mW
+(52.1 mW of it in the macros, an estimate from their Liberty power and the
+specification's figures). The supply was taken as ideal at every M9 pin
+shape. Any drop in the chip's own grid comes on top.

@@ -429,8 +429,8 @@ a 10.8 um pitch with the block's supply pins on M9. The macros' supply rails
 run on M4, and M5 straps at a 1.08 um pitch cross them. Signals use M2 to M7
 and the power grid alone uses M8 and M9. With the upper mesh at 21.6 um the
 VDD drop reached 6.3% over the north-east macros (run so1); at 10.8 um the
-worst static drop is 1.83% (12.8 mV) against the limit of 3% (run so3), with
-the workload's 66.9 mW, of which the macros take 52.1 mW.
+worst static drop is 1.83% (12.8 mV) against the limit of 3% (run so7), with
+the workload's 66.6 mW, of which the macros take 52.1 mW.
 
 8. Clock trees
 ==============
@@ -454,7 +454,7 @@ that its mean arrival at the register file matches that of ``core_clk``
 there. Without it, every path from the AXI side into the core missed hold by
 up to 243 ps in a trial.
 
-The results on the final layout of run r2, with extracted parasitics and
+The results on the final layout of run c2, with extracted parasitics and
 the SDC's derates, are listed below (the project's own clock check).
 Insertion counts from the clock port to every sink, the macro clock pins
 included.
@@ -462,11 +462,11 @@ included.
 ==============================  ===========  ===========  ============
 Figure                          SS           FF           Limit (SS)
 ==============================  ===========  ===========  ============
-``core_clk`` insertion, max     288.4 ps     190.1 ps     350 ps
-``core_clk`` insertion, mean    269.9 ps     171.3 ps
-``core_clk`` skew               51.0 ps      34.2 ps      80 ps
-``axi_clk`` mean arrival        276.8 ps     159.4 ps
-AXI minus core at regfile       +9.0 ps      -14.2 ps
+``core_clk`` insertion, max     284.3 ps     186.0 ps     350 ps
+``core_clk`` insertion, mean    269.1 ps     170.7 ps
+``core_clk`` skew               28.6 ps      23.7 ps      80 ps
+``axi_clk`` mean arrival        276.5 ps     159.0 ps
+AXI minus core at regfile       +12.4 ps     -11.8 ps
 ==============================  ===========  ===========  ============
 
 9. Budgets
@@ -477,15 +477,17 @@ The main budgets are listed below with the figures measured so far.
 ================================  ==============================================  ==================================
 Item                              Budget                                          Measured (run)
 ================================  ==============================================  ==================================
-Accumulator loop                  W to W in 1,000 ps less 30 ps uncertainty and   +301 ps slack (place P3)
+Accumulator loop                  W to W in 1,000 ps less 30 ps uncertainty and   +276.5 ps slack (c2)
                                   5% derate
 Macro read                        218 ps plus 10% derate, bank mux and setup,     +634 ps slack (place P3)
                                   ending at a register
-Stream input                      400 ps outside, first flop at the pin           met (so3)
-Reset input                       150 ps (core), 300 ps (AXI) outside             +2.4 ps to ``desc_ready`` (so3)
-Clock insertion and skew          350 ps and 80 ps at SS                          288 ps and 51 ps (run r2)
-Vt mix                            SLVT at most 25% of cells                       2.5% (run r2)
-Static IR drop                    3% per rail                                     1.83% (so3)
+Stream input                      400 ps outside, first flop at the pin           met (so7)
+Reset input                       150 ps (core), 300 ps (AXI) outside             +49.7 ps to panel 0's ranker (so7)
+Reset to ready outputs            370 ps (core), 770 ps (AXI) inside              132 ps, 122 to 149 ps (c2)
+Hold margin                       15 ps in repair, over 8 ps uncertainty          +10.7 ps at FF (so7)
+Clock insertion and skew          350 ps and 80 ps at SS                          284 ps and 29 ps (c2)
+Vt mix                            SLVT at most 25% of cells                       2.65% (c2)
+Static IR drop                    3% per rail                                     1.83% (so7)
 Throughput                        two subcarriers per panel per cycle             2.0000 (bench workload)
 Result latency                    at most 300 cycles                              153 to 158 cycles (bench)
 ================================  ==============================================  ==================================

@@ -83,8 +83,11 @@ if {[catch {
     set edge [join $edges ", "]
     set rank [lsearch {west south east north {M9 straps}} $edge]
     set key [expr {$edge eq "west" ? -$high : $low}]
-    lappend rows [list $rank $key $label [llength $pins] $edge [join $layers ", "] \
-      [format "%.2f to %.2f" $low $high]]
+    set span [format "%.2f to %.2f" $low $high]
+    if {$edge eq "M9 straps"} {
+      set span "whole die"
+    }
+    lappend rows [list $rank $key $label [llength $pins] $edge [join $layers ", "] $span]
   }
   foreach bterm [$block getBTerms] {
     if {![dict exists $taken [$bterm getName]]} {
