@@ -106,7 +106,10 @@ The inside budget is the clock period less both outside budgets and the
 30 ps of setup uncertainty. The outside budgets count from the mean clock
 arrival at the registers. The inside delays are at SS with sign-off's
 parasitics of run c2, from the input pin to the output pin, and leave
-+238 ps (core) and +621 ps (AXI) of slack.
++238 ps (core) and +621 ps (AXI) of slack. The timing models give the same
+arcs without the input driver, at their least load: 95 to 102 ps for
+``desc_ready`` and 85 to 118 ps for the AXI outputs at SS, and 54 to 56 ps
+and 49 to 63 ps at FF.
 
 4. Hold margin
 ==============
