@@ -168,12 +168,31 @@ Not covered: local density and routability.
 ``accumulator_loop.tcl`` reports, at SS with the functional SDC's derates
 and uncertainty, propagated clocks and the final SPEF, every path from a
 stage W register of an accumulator store back to a stage W register, and
-fails if any has negative slack. Its report on run r2 is kept in
-runs/accumulator_loop.txt (worst +306.0 ps of 192 endpoints). It was seen
+fails if any has negative slack. Its report on run c2, with every
+endpoint, is kept in runs/accumulator_loop.txt (``make loop-report``, worst
++276.5 ps of 192 endpoints). It was seen
 to fail on a missing database, and on the same layout with the core
 clock tightened to 600 ps (171 of 192 endpoints negative, worst -94.0 ps).
 
-8. Running a script alone
+8. Hand-off views
+=================
+
+``make views`` ends with three checks of the views that it writes. Each was
+seen to fail on a bad copy of its input, made in a scratch folder.
+
+==========================  ==========================================  ==========================================
+Script                      Checks                                      Seen to fail on
+==========================  ==========================================  ==========================================
+``view_check_lef.py``       LEF against GDS: die size, pin names, pin   A pin moved to the east edge, and a pin
+                            layers, pin edges and pin shapes            renamed
+``view_check_liberty.py``   Every timing model carries the reset        A model with one ``related_pin`` changed
+                            feed-through arcs, combinational
+``view_check_sdc.py``       The stand-alone SDC gives the sign-off      An output budget moved by 5 ps
+                            run's worst slack within 1 ps, per mode,
+                            corner and endpoint kind
+==========================  ==========================================  ==========================================
+
+9. Running a script alone
 =========================
 
 Every script runs from the checkout's root. The Tcl scripts run in
