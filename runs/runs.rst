@@ -29,7 +29,26 @@ so1 (sign-off of pd)      3        final   +11.6       0          +9.8       n/a
 r2 (mesh 10.8 um)         3        final   +2.4        0          +9.1       0         0      65,916 cells, 8,721 um2
 so3 (sign-off of r2)      3        final   +2.4        0          +9.1       n/a       0      IR 1.83%, all pass
 so4 (sign-off of r2)      3        final   +2.4        0          +9.1       n/a       0      SIGNOFF PASS
+c1 (clean checkout)       3        cts     +77.2       0          +12.3      n/a       n/a    1,286 hold buffers (r2: 5,484)
+c1                        3        grt     +31.9       0          +13.0      0         n/a    47 more hold buffers
+c1                        3        final   +42.5       0          +6.2       0         0      61,631 cells, 8,451 um2
+c1 sign-off               3        final   +46.8       0          +4.3       n/a       0      fail: net name, supply pins,
+                                                                                                 record
+c2 (clean checkout)       3        cts     +79.2       0          +14.5      n/a       n/a    2,013 hold buffers
+c2                        3        grt     +34.1       0          +15.0      0         n/a    40 more hold buffers
+c2                        3        final   +44.7       0          +10.7      0         0      62,351 cells, 8,525 um2
+so5 (sign-off of c2)      3        final   +49.7       0          +10.7      n/a       0      fail: record only
+so6 (record of c2)        3        final   +49.7       0          +10.7      n/a       0      SIGNOFF PASS, record written
+so7 (sign-off of c2)      3        final   +49.7       0          +10.7      n/a       0      SIGNOFF PASS, 29 checks
+so8 (release, c2)         3        final   +49.7       0          +10.7      n/a       0      SIGNOFF PASS, release bars
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
-route_pd.rst, route_r2.rst and signoff.rst.
+route_pd.rst, route_r2.rst, signoff.rst and closure.rst. Runs c1 and c2
+ran ``make signoff`` from a fresh clone with an empty build folder; two
+further clones were stopped during placement, once c1's sign-off had shown
+a fault in the new placement hook and once to raise the hold margin, and
+decided nothing.
+
+Release 1.0 is commit c570a61, with the layout of run c2 and sign-off runs
+so7 and so8 (release.rst).

@@ -1,0 +1,87 @@
+.. ===========================================================================
+.. release.rst : release 1.0 of bogra_bme
+.. ===========================================================================
+
+=====================
+Release 1.0 record
+=====================
+
+1. Release
+==========
+
+Release 1.0 of Bogra-BME is commit c570a61. Its layout is that of run c2,
+which ``make signoff`` built from a fresh clone with an empty build folder
+at commit 8875e07. The commits after 8875e07 up to c570a61 changed the
+testbench, the documents, the sign-off record and the report targets, and
+no input of a flow stage, so ``make signoff`` at c570a61 found every stage
+up to date. The sign-off runs on that database are listed below.
+
+==========  ==============================================  ================================================
+Run         Command                                         Verdict
+==========  ==============================================  ================================================
+so7         ``make signoff`` at c570a61                     Own checks PASS, then ``SIGNOFF PASS bogra_bme:
+                                                            29 passed; not applicable: frozen, antenna,
+                                                            rebuilt, levels, faults``
+so8         ``signoff run signoff/bogra_bme.toml            ``SIGNOFF PASS``, the release bars met and
+            --release`` at c570a61                          nothing open
+==========  ==============================================  ================================================
+
+2. Views
+========
+
+``make views`` ran whole at c570a61 on the database of run c2 and the
+sign-off run so7, and wrote the files below into
+``build/views/bogra_bme/`` in 3 min 30 s.
+
+=================================  ===============================================
+Files                              Contents
+=================================  ===============================================
+``bogra_bme.gds``                  Layout
+``bogra_bme.v``                    Final netlist with the eight scan chains
+``bogra_bme.spef``                 Parasitics, one file for every corner
+``bogra_bme.lef``                  Abstract
+``bogra_bme_SS.lib``, ``_TT``,     Timing models, one session a corner, without
+``_FF``                            input driving cells
+``bogra_bme_func_SS.sdc`` and      Stand-alone constraints, two modes at three
+five more                          corners, port budgets resolved to numbers
+``signoff/``                       Verdict, report.json, timing reports, IR drop
+                                   logs and DRC summary of so7
+=================================  ===============================================
+
+Its checks printed, among other lines::
+
+    view_check_lef: die LEF 116.640 x 174.960 um at (0.000, 0.000), GDS 116.640 x 174.960 um at (0.000, 0.000)
+    view_check_lef: pins LEF 358, GDS 358, only in LEF 0, only in GDS 0
+    view_check_lef: pin layers (LEF/GDS) M4 228/228, M5 128/128, M9 2/2
+    view_check_lef: pin edges (LEF/GDS) south 128/128, south+north 2/2, west 228/228
+    view_check_lef: PASS
+    view_check_liberty:   core_rst_n -> desc_ready: combinational, rise 94.6, fall 101.5 at the least load
+    view_check_liberty: PASS
+    view_check_sdc: func   SS      setup           49.657       49.657       +0.000      ok
+    view_check_sdc: func   FF      hold            10.693       10.693       +0.000      ok
+    view_check_sdc: shift  SS      setup           1821.113     1821.113     +0.000      ok
+    view_check_sdc: PASS (within 1 ps)
+    views: PASS, build/views/bogra_bme
+
+The Liberty lines above are for SS. Every model carries all four reset
+feed-through arcs (``desc_ready`` and the three AXI ``*ready`` outputs).
+The largest difference between the stand-alone SDC and sign-off over both
+modes, three corners and the endpoint kinds was 0.05 ps.
+
+3. Results
+==========
+
+Both results of the statement of work come from this release. The directed
+zero-power sweep passed bit-exact against the model on the RTL and on the
+final netlist (the bench and gate-level checks of so7), and
+runs/accumulator_loop.txt lists all 192 accumulator-loop endpoints of run
+c2 at SS with 5% OCV, the worst at +276.5 ps.
+
+4. Open
+=======
+
+Nothing stands in signoff/pending. The memory macros have typical timing
+views only, so macro paths and macro power are estimates. Three mutants
+survive and are argued unobservable in the verification plan, and the wrap
+of ``SWEEP_COUNT`` is not simulated. Standard cells are not fenced into the
+panel stripes.
