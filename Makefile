@@ -7,11 +7,36 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 NUM_CORES    ?= 8
-WORK_HOME    ?= build/flow
 FLOW_VARIANT ?= base
 
-RESULTS = $(WORK_HOME)/results/asap7/bogra_bme/$(FLOW_VARIANT)
-REPORTS = $(WORK_HOME)/reports/asap7/bogra_bme/$(FLOW_VARIANT)
+# ---------------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------------
+# bogra_bme is the three-panel block of release 1.0; bogra_bme_p4 is the
+# four-panel derivative, with its own top (rtl/p4), flow settings
+# (flow/bogra_bme_p4) and work folder. Every target takes LEVEL, for
+# example make signoff LEVEL=bogra_bme_p4.
+LEVEL ?= bogra_bme
+
+ifeq ($(LEVEL),bogra_bme)
+WORK_HOME      ?= build/flow
+FLOW_CONFIGS    = flow/config.mk
+LEVEL_RTL       = $(sort $(wildcard rtl/*.v))
+LEVEL_FLOORPLAN = flow/floorplan.tcl
+LEVEL_IO        = flow/io_placement.tcl
+else ifeq ($(LEVEL),bogra_bme_p4)
+WORK_HOME      ?= build/flow_p4
+FLOW_CONFIGS    = flow/config.mk flow/bogra_bme_p4/config.mk
+LEVEL_RTL       = $(sort $(wildcard rtl/bme_*.v)) rtl/p4/bogra_bme_p4.v
+LEVEL_FLOORPLAN = flow/bogra_bme_p4/floorplan.tcl
+LEVEL_IO        = flow/bogra_bme_p4/io_placement.tcl
+else
+$(error LEVEL is bogra_bme or bogra_bme_p4, not $(LEVEL))
+endif
+FLOW_CONFIG = $(lastword $(FLOW_CONFIGS))
+
+RESULTS = $(WORK_HOME)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
+REPORTS = $(WORK_HOME)/reports/asap7/$(LEVEL)/$(FLOW_VARIANT)
 STAMPS  = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
 # ---------------------------------------------------------------------------
@@ -25,23 +50,23 @@ SYNTH_DONT_USE    = $(PLATFORM_DONT_USE) SDF* *_ASAP7_75t_SL
 FLOW_DONT_USE     = $(PLATFORM_DONT_USE) SDFL*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 # ---------------------------------------------------------------------------
 # Stage inputs
 # ---------------------------------------------------------------------------
 SDC_INPUTS       = flow/bogra_bme_flow.sdc constraints/bogra_bme_func.sdc
-SYNTH_INPUTS     = $(sort $(wildcard rtl/*.v)) $(SDC_INPUTS)
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl $(SDC_INPUTS)
-PLACE_INPUTS     = flow/scan_stitch.tcl flow/io_placement.tcl flow/reset_feedthrough.tcl \
+SYNTH_INPUTS     = $(LEVEL_RTL) $(SDC_INPUTS)
+FLOORPLAN_INPUTS = $(LEVEL_FLOORPLAN) flow/scan_insert.tcl flow/pdn.tcl $(SDC_INPUTS)
+PLACE_INPUTS     = flow/scan_stitch.tcl $(LEVEL_IO) flow/reset_feedthrough.tcl \
                    flow/post_detail_place.tcl
 CTS_INPUTS       = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_arrival.tcl \
                    flow/axi_clock_balance.tcl flow/scan_reorder.tcl $(SDC_INPUTS)
 ROUTE_INPUTS     =
 FINAL_INPUTS     = flow/final_rc.tcl flow/final_timing.tcl flow/clock_arrival.tcl
 
-# Sections of flow/config.mk that each stage reads
+# Sections of the flow settings that each stage reads
 SYNTH_SECTIONS     = Design|Macros|Corners|Synthesis
 FLOORPLAN_SECTIONS = $(SYNTH_SECTIONS)|Floorplan
 PLACE_SECTIONS     = $(FLOORPLAN_SECTIONS)|Placement
@@ -54,7 +79,7 @@ FINAL_SECTIONS     = $(ROUTE_SECTIONS)|Final
 # stamp differs from its own stamp, or when its result is gone.
 # $(call stage,NAME,PREVIOUS,INPUTS,SECTIONS,RESULT,DONT_USE,COMMAND)
 stage = digest=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null; echo '$(6)'; \
-    awk -v sections='^($(4))$$' '/^\# [A-Z][a-z ]+$$/ {keep = substr($$0, 3) ~ sections} keep && !/^\#/' flow/config.mk; \
+    awk -v sections='^($(4))$$' 'FNR == 1 {keep = 0} /^\# [A-Z][a-z ]+$$/ {keep = substr($$0, 3) ~ sections} keep && !/^\#/' $(FLOW_CONFIGS); \
     cat /dev/null $(3); } | sha256sum | cut -d' ' -f1); \
   if [ -e $(5) ] && [ "$$digest" = "$$(cat $(STAMPS)/$(1).sha 2>/dev/null)" ]; then \
     echo "$(1): up to date"; \
@@ -170,20 +195,20 @@ own-checks: final
 # Tests and sign-off
 # ---------------------------------------------------------------------------
 # signoff empties its --out folder, so every use has its own.
-SIGNOFF      = signoff run signoff/bogra_bme.toml -j $(NUM_CORES)
+SIGNOFF      = signoff run signoff/$(LEVEL).toml -j $(NUM_CORES)
 SIGNOFF_HOME = build/signoff
 
 .PHONY: test ci signoff
 
 test:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_HOME)/test
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_HOME)/test_$(LEVEL)
 
 ci:
 	scripts/ci.sh
 
 signoff: final
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
-	$(SIGNOFF) --out $(SIGNOFF_HOME)/bogra_bme; verdict=$$?; \
+	$(SIGNOFF) --out $(SIGNOFF_HOME)/$(LEVEL); verdict=$$?; \
 	[ $$own -eq 0 ] && [ $$verdict -eq 0 ]
 
 # Hand-off views and the layout picture have make files of their own.
