@@ -35,3 +35,21 @@ export MACRO_PLACEMENT_TCL    = flow/bogra_bme_p4/floorplan.tcl
 # Placement
 # ---------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL   = flow/bogra_bme_p4/io_placement.tcl
+
+# Panel fences for the two global placements (flow/bogra_bme_p4/
+# panel_regions.tcl), dropped before legalization. Sizes in um: the band
+# left free along each stripe border and the column along the west edge.
+# The flow drops the MACRO_ROWS_HALO settings at this stage, so the fences
+# get the row halo under their own name.
+export BME_FENCE_GAP          = 2.7
+export BME_FENCE_WEST         = 8
+export BME_MACRO_HALO         = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/bogra_bme_p4/panel_regions.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/bogra_bme_p4/panel_regions_release.tcl
+
+# Reset feed-throughs as in bogra_bme, then gates in both resets' fan-out
+# whose slew at SS exceeds BME_RESET_SLEW ps take the next drive strength
+# (flow/bogra_bme_p4/reset_sizing.tcl).
+export BME_RESET_PORTS        = core_rst_n axi_rst_n
+export BME_RESET_SLEW         = 100
+export PRE_DETAIL_PLACE_TCL   = flow/bogra_bme_p4/pre_detail_place.tcl
