@@ -49,8 +49,12 @@
       "tb/bogra_bme_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "BME_DUT": "bogra_bme_p4",
+      "BME_PANELS": 4
+    },
     "data": [
-      "tests/cases"
+      "tests/cases/p4"
     ],
     "seconds": 40,
     "plusargs": [

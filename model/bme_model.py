@@ -9,6 +9,7 @@ from dataclasses import dataclass, field
 # ---------------------------------------------------------------------------
 
 PANELS = 3
+PANEL_COUNTS = (3, 4)
 BEAMS = 16
 SUBBANDS = 16
 SLOTS = 4
@@ -365,6 +366,8 @@ class BmeModel:
     """
 
     def __init__(self, panels=PANELS):
+        if panels not in PANEL_COUNTS:
+            raise ValueError(f"PANELS must be one of {PANEL_COUNTS}, not {panels}")
         self.panels = panels
         self.sequence_store = [0] * SEQUENCE_ENTRIES
         self.statistics = Statistics()

@@ -39,6 +39,11 @@ run_check case_files     python3 tests/gen_cases.py --check
 run_check function signoff run signoff/bogra_bme.toml -j "${NUM_CORES:-8}" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+# Four-panel level
+run_check p4_top      scripts/gen_p4_top.sh --check
+run_check function_p4 signoff run signoff/bogra_bme_p4.toml -j "${NUM_CORES:-8}" \
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_p4
+
 # ---------------------------------------------------------------------------
 # Flow through placement
 # ---------------------------------------------------------------------------

@@ -14,7 +14,6 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import bme_model as bme  # noqa: E402
 
-CASES_DIR = ROOT / "tests" / "cases"
 MODE_RANDOM = 0
 MODE_CONSTANT = 1
 MODE_MATCHED = 2
@@ -255,13 +254,19 @@ CASES = [zp_directed, g2_random, g48_saturation, intf_saturation, ties, sweep_ra
 # Case file
 # ---------------------------------------------------------------------------
 
-def run_case(case):
-    model = bme.BmeModel()
+def cases_dir(panels):
+    if panels == bme.PANELS:
+        return ROOT / "tests" / "cases"
+    return ROOT / "tests" / "cases" / f"p{panels}"
+
+
+def run_case(case, panels):
+    model = bme.BmeModel(panels)
     writes = case.register_writes()
     for address, data in writes:
         model.write_register(address, data)
 
-    stimulus = Stimulus(case.mode, case.seed, case.shift, case.constant)
+    stimulus = Stimulus(case.mode, case.seed, case.shift, case.constant, panels)
     comb = bme.CombConfig.from_register(model.comb)
     for descriptor in case.descriptors:
         if not model.offer_descriptor(descriptor):
@@ -292,8 +297,8 @@ def figure_lines(model):
     return lines
 
 
-def case_text(case):
-    model, writes, expected = run_case(case)
+def case_text(case, panels):
+    model, writes, expected = run_case(case, panels)
 
     comments = [
         "=" * 75,
@@ -326,11 +331,11 @@ def case_text(case):
     return "\n".join(lines) + "\n", model, case
 
 
-def generate(directory):
+def generate(directory, panels):
     directory.mkdir(parents=True, exist_ok=True)
     names = []
     for builder in CASES:
-        text, model, case = case_text(builder())
+        text, model, case = case_text(builder(), panels)
         (directory / f"{case.name}.hex").write_text(text)
         names.append(case.name)
         best = model.results[0][0]
@@ -345,30 +350,43 @@ def generate(directory):
 # Main
 # ---------------------------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser(description="Write the directed case files.")
-    parser.add_argument("--check", action="store_true",
-                        help="regenerate into a temporary folder and compare")
-    parser.add_argument("--output", type=Path, default=CASES_DIR,
-                        help="folder for the case files")
-    arguments = parser.parse_args()
-
-    if not arguments.check:
-        generate(arguments.output)
-        return 0
-
+def check(directory, panels):
     failures = 0
     with tempfile.TemporaryDirectory() as scratch:
-        for name in generate(Path(scratch)):
+        for name in generate(Path(scratch), panels):
             fresh = (Path(scratch) / f"{name}.hex").read_bytes()
-            committed = arguments.output / f"{name}.hex"
+            committed = directory / f"{name}.hex"
             if not committed.is_file():
                 print(f"MISSING {committed}")
                 failures += 1
             elif committed.read_bytes() != fresh:
                 print(f"DIFFERS {committed}")
                 failures += 1
-    print(f"{len(CASES) - failures} passed, {failures} failed")
+    print(f"PANELS {panels}: {len(CASES) - failures} passed, {failures} failed")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the directed case files.")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare")
+    parser.add_argument("--panels", type=int, choices=bme.PANEL_COUNTS,
+                        help="one panel count only (default: every panel count)")
+    parser.add_argument("--output", type=Path,
+                        help="folder for the case files (with --panels only)")
+    arguments = parser.parse_args()
+    if arguments.output and not arguments.panels:
+        parser.error("--output needs --panels")
+
+    counts = [arguments.panels] if arguments.panels else list(bme.PANEL_COUNTS)
+    failures = 0
+    for panels in counts:
+        directory = arguments.output or cases_dir(panels)
+        if arguments.check:
+            failures += check(directory, panels)
+        else:
+            print(f"PANELS {panels}: {directory}")
+            generate(directory, panels)
     return 1 if failures else 0
 
 

@@ -3,6 +3,8 @@
 # test_model.py : hand-computed checks of the reference model
 # ===========================================================================
 
+import functools
+import inspect
 import sys
 from pathlib import Path
 
@@ -15,8 +17,8 @@ import bme_model as bme  # noqa: E402
 # Helpers
 # ---------------------------------------------------------------------------
 
-def configured_model(comb, group, entries=None):
-    model = bme.BmeModel()
+def configured_model(comb, group, entries=None, panels=bme.PANELS):
+    model = bme.BmeModel(panels)
     model.configure(comb, group)
     for index, value in (entries or {}).items():
         model.write_sequence_entry(index, value)
@@ -24,9 +26,9 @@ def configured_model(comb, group, entries=None):
     return model
 
 
-def constant_burst(descriptor, word, lanes=2 * bme.PANELS):
+def constant_burst(descriptor, word, panels=bme.PANELS):
     length = descriptor.burst_length
-    return descriptor, [([word] * lanes, k == length - 1) for k in range(length)]
+    return descriptor, [([word] * 2 * panels, k == length - 1) for k in range(length)]
 
 
 def ts38211_gold(c_init, count, offset=0):
@@ -45,18 +47,19 @@ def ts38211_gold(c_init, count, offset=0):
 # Directed ZP sweep
 # ---------------------------------------------------------------------------
 
-def test_zp_directed():
+def test_zp_directed(panels):
     lane = bme.energy(1000, 1000)
     assert lane == 2_000_000
     assert bme.interference_increment([lane, lane]) == 976
 
     model = configured_model(bme.CombConfig(nzp_mask=0x000, zp_mask=0xFFF),
-                             bme.GroupConfig(group_size=2, subband_width=4095))
+                             bme.GroupConfig(group_size=2, subband_width=4095), panels=panels)
     descriptor = bme.Descriptor(seq_index=0, beam=5, length=3168, first=True, last=True)
-    window = model.run_sweep([constant_burst(descriptor, 0x03E803E8)])
+    window = model.run_sweep([constant_burst(descriptor, 0x03E803E8, panels)])
 
+    assert len(window) == 16 * panels
     assert 3168 * 976 == 3_091_968
-    for panel in range(bme.PANELS):
+    for panel in range(panels):
         words = window[16 * panel:16 * panel + 16]
         assert words[:4] == [0x80000005, 0, 0, 3_091_968], words
         assert words[4:] == [0] * 12, words
@@ -142,12 +145,12 @@ def test_ranking_ties():
 # Result set and burst framing
 # ---------------------------------------------------------------------------
 
-def test_acknowledge_with_completion():
-    model = configured_model(bme.CombConfig(zp_mask=0xFFF), bme.GroupConfig(2, 4095))
+def test_acknowledge_with_completion(panels):
+    model = configured_model(bme.CombConfig(zp_mask=0xFFF), bme.GroupConfig(2, 4095), panels=panels)
 
     def one_sweep(beam, status_write=0):
         descriptor = bme.Descriptor(seq_index=0, beam=beam, length=2, first=True, last=True)
-        model.run_sweep([constant_burst(descriptor, 0x03E803E8)], status_write=status_write)
+        model.run_sweep([constant_burst(descriptor, 0x03E803E8, panels)], status_write=status_write)
 
     one_sweep(1)
     assert model.status == bme.DONE and model.result_sweep == 1
@@ -162,10 +165,10 @@ def test_acknowledge_with_completion():
     assert model.read_register(bme.ADDR_SWEEP_COUNT) == 3
 
 
-def test_burst_framing():
-    model = configured_model(bme.CombConfig(zp_mask=0xFFF), bme.GroupConfig(2, 4095))
-    lanes = [0x03E803E8] * (2 * bme.PANELS)
-    tail = [0x07D007D0] * (2 * bme.PANELS)
+def test_burst_framing(panels):
+    model = configured_model(bme.CombConfig(zp_mask=0xFFF), bme.GroupConfig(2, 4095), panels=panels)
+    lanes = [0x03E803E8] * (2 * panels)
+    tail = [0x07D007D0] * (2 * panels)
 
     assert model.offer_descriptor(bme.Descriptor(0, 4, 4, first=True))
     model.beat(lanes)
@@ -183,8 +186,46 @@ def test_burst_framing():
     model.beat(lanes, last=True)
     model.finish_ranking()
     assert model.status == bme.DONE | bme.LENGTH_ERR | bme.BEAT_DROPPED
-    assert model.results[0][0] == bme.Slot(True, 4, 0, 4 * 976)
-    assert model.results[0][1] == bme.Slot(True, 6, 0, 976)
+    for panel in range(panels):
+        assert model.results[panel][0] == bme.Slot(True, 4, 0, 4 * 976)
+        assert model.results[panel][1] == bme.Slot(True, 6, 0, 976)
+
+
+# ---------------------------------------------------------------------------
+# Panel count
+# ---------------------------------------------------------------------------
+
+def test_panel_lanes(panels):
+    model = configured_model(bme.CombConfig(zp_mask=0xFFF), bme.GroupConfig(2, 4095), panels=panels)
+    assert model.read_register(bme.ADDR_ID) == 0x424D0100 | panels
+
+    # Lane 2p + pol of panel p carries I = Q = 1000 (p + 1)
+    lanes = [bme.pack_lane(1000 * (lane // 2 + 1), 1000 * (lane // 2 + 1)) for lane in range(2 * panels)]
+    try:
+        model.beat(lanes[:-2])
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a beat with the lanes of one panel too few was taken")
+
+    descriptor = bme.Descriptor(seq_index=0, beam=8, length=3, first=True, last=True)
+    window = model.run_sweep([(descriptor, [(lanes, k == 2) for k in range(3)])])
+    for panel in range(panels):
+        increment = bme.interference_increment([2 * (1000 * (panel + 1)) ** 2] * 2)
+        assert window[16 * panel:16 * panel + 4] == [0x80000008, 0, 0, 3 * increment], panel
+
+    # The window ends after the last panel
+    end = bme.ADDR_RESULTS + 0x40 * panels
+    assert model.read_register(end - 0x40) == 0x80000008
+    assert model.read_register(end - 0x40 + 0xC) == window[16 * panels - 13]
+    assert model.read_register(end) == 0
+
+    for panels_out in (2, 5):
+        try:
+            bme.BmeModel(panels_out)
+        except ValueError:
+            continue
+        raise AssertionError(f"a model of {panels_out} panels was built")
 
 
 # ---------------------------------------------------------------------------
@@ -192,8 +233,16 @@ def test_burst_framing():
 # ---------------------------------------------------------------------------
 
 if __name__ == "__main__":
-    tests = [(name, function) for name, function in list(globals().items())
-             if name.startswith("test_") and callable(function)]
+    # A test with a panels argument runs once at each panel count
+    tests = []
+    for name, function in list(globals().items()):
+        if not (name.startswith("test_") and callable(function)):
+            continue
+        if "panels" in inspect.signature(function).parameters:
+            tests += [(f"{name}[PANELS={panels}]", functools.partial(function, panels))
+                      for panels in bme.PANEL_COUNTS]
+        else:
+            tests.append((name, function))
     failed = 0
     for name, function in tests:
         try:
