@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. own_checks.rst : checks of bogra_bme beside the sign-off command
+.. own_checks.rst : checks beside the sign-off command
 .. ===========================================================================
 
 ==========================
@@ -16,6 +16,12 @@ them. Each prints its figures and ends with a PASS or FAIL line, and exits
 non-zero on FAIL. A missing file, a report line that cannot be read or a
 tool error is a FAIL, never a pass or a skip. None of them repeats a check
 of ``signoff``.
+
+The checks serve both levels of the design: ``bogra_bme``, the three-panel
+block of release 1.0, and ``bogra_bme_p4``, the four-panel derivative on
+its own outline. The level is chosen with ``LEVEL`` on the make command
+line and reaches the scripts as ``BME_LEVEL``. Every check that reads a
+database or netlist fails when it holds another design than the level.
 
 1. Checks and limits
 ====================
@@ -40,7 +46,23 @@ Make target            Script                 Reads                  Limit
 
 ``make own-checks`` runs all six, reports every one of them and fails if
 any failed. Each target depends on the flow stage whose database it reads,
-so it rebuilds what is out of date first.
+so it rebuilds what is out of date first. ``make check-floorplan`` holds the
+placed design to the floorplan rules of section 9.
+
+The outputs of ``bogra_bme`` stay where release 1.0 has them, and each
+other level writes into a folder of its own name, as listed below for
+``make ... LEVEL=bogra_bme_p4``.
+
+========================  ==============================  ============================================
+Output                    ``bogra_bme``                   ``bogra_bme_p4``
+========================  ==============================  ============================================
+Flow results              ``build/flow/results/...``      ``build/flow_p4/results/...``
+Simulation folders        ``build/checks``                ``build/checks/bogra_bme_p4``
+Accumulator loop report   ``runs/accumulator_loop.txt``   ``runs/bogra_bme_p4/accumulator_loop.txt``
+Layout picture            ``runs/layout.png``             ``runs/bogra_bme_p4/layout.png``
+Hand-off views            ``build/views/bogra_bme``       ``build/views/bogra_bme_p4``
+Sign-off run for views    ``build/signoff/bogra_bme``     ``build/signoff/bogra_bme_p4``
+========================  ==============================  ============================================
 
 2. Clock tree
 =============
@@ -62,6 +84,9 @@ as a clock (``rclk`` and ``wclk`` of each register file, ``clk`` of the
 sequence store). Clock gates are nodes of the tree, not sinks. A
 sink that receives no propagated clock fails the check, and so does a
 clock net with more than 100 sinks, which means that no tree was built.
+The database must hold two register files for each panel of 64 stream
+bits and one sequence store (seven macros in ``bogra_bme``, nine in
+``bogra_bme_p4``), or the check fails.
 
 The figures are listed below. All are late arrivals of the rising edge,
 from the clock port to the sink, in ps.
@@ -88,11 +113,12 @@ clock check), the scan shift mode, and falling-edge arrivals.
 3. Scan shift
 =============
 
-``scan_shift_tb.py`` traces the chains in the flat netlist from
-``scan_in[i]``, through ``SI`` and ``QN`` of the ``SDFH`` flops and through
-buffers, inverters and ``DLL`` lockup latches, to ``scan_out[i]``. It fails
-when a chain ends on another port, branches, loops, leaves a scan flop
-out, or when the lengths differ by more than one. It then writes the
+``scan_shift_tb.py`` checks that the flat netlist holds the level's
+module and traces the chains from ``scan_in[i]``, through ``SI`` and ``QN``
+of the ``SDFH`` flops and through buffers, inverters and ``DLL`` lockup
+latches, to ``scan_out[i]``. It fails when a chain ends on another port,
+branches, loops, leaves a scan flop out, or when the lengths differ by
+more than one. It then writes the
 testbench, with each chain's length and inversion parity (one inversion
 for each flop and inverter).
 
@@ -115,11 +141,12 @@ capture, and fault coverage.
 ========
 
 ``reset_xsim.sh`` simulates the netlist in Icarus with every flop, latch
-and memory word unknown at the start. ``core_clk`` runs at 1 ns and
-``axi_clk`` at 2 ns with rising edges aligned, ``scan_en`` and all data
-inputs are 0, and each reset is held low for its minimum length (four core
-cycles and two AXI cycles, from the interface specification, section 2.2)
-and then released. The clock gates' models latch their enable. For 32 core
+and memory word unknown at the start. The testbench instantiates the
+level's module, with the stream as wide as the netlist's ``re_tdata``.
+``core_clk`` runs at 1 ns and ``axi_clk`` at 2 ns with rising edges
+aligned, ``scan_en`` and all data inputs are 0, and each reset is held low
+for its minimum length (four core cycles and two AXI cycles, from the
+interface specification, section 2.2) and then released. The clock gates' models latch their enable. For 32 core
 cycles after the release, sampled twice a cycle, none of the outputs below
 may be unknown.
 
@@ -158,7 +185,9 @@ lower limit, never a higher one.
 by the core area. Fill and decap cells are left out. The start is measured
 on the floorplan database, where the cells are the synthesized netlist
 after the scan flops are swapped in, and must lie within 50 to 56%. The
-final database is reported against it, as a rise in points.
+final database is reported against it, as a rise in points. Both outlines
+are sized for 53%, and the floorplan databases give 52.88% (``bogra_bme``,
+run c2) and 52.50% (``bogra_bme_p4``).
 
 Not covered: local density and routability.
 
@@ -168,17 +197,25 @@ Not covered: local density and routability.
 ``accumulator_loop.tcl`` reports, at SS with the functional SDC's derates
 and uncertainty, propagated clocks and the final SPEF, every path from a
 stage W register of an accumulator store back to a stage W register, and
-fails if any has negative slack. Its report on run c2, with every
-endpoint, is kept in runs/accumulator_loop.txt (``make loop-report``, worst
-+276.5 ps of 192 endpoints). It was seen
-to fail on a missing database, and on the same layout with the core
-clock tightened to 600 ps (171 of 192 endpoints negative, worst -94.0 ps).
+fails if any has negative slack. Each panel has 64 stage W registers, one
+for each bit of the bank word, so the check expects 192 endpoints in
+``bogra_bme`` and 256 in ``bogra_bme_p4``. It fails when a panel of the
+stream has no stage W registers or another number of them, and when a
+register ends no loop path. Its report on run c2, with every endpoint,
+is kept in runs/accumulator_loop.txt (``make loop-report``, worst +276.5 ps
+of 192 endpoints). It was seen to fail on a missing database, on the same
+layout with the core clock tightened to 600 ps (171 of 192 endpoints
+negative, worst -94.0 ps), and on a copy of that database with one stage W
+register of panel 1 renamed (63 registers in panel 1).
 
 8. Hand-off views
 =================
 
 ``make views`` ends with three checks of the views that it writes. Each was
-seen to fail on a bad copy of its input, made in a scratch folder.
+seen to fail on a bad copy of its input, made in a scratch folder. The
+views of ``bogra_bme_p4`` are the same set under the level's name
+(``bogra_bme_p4.lef``, ``bogra_bme_p4_SS.lib``, ``bogra_bme_p4_func_SS.sdc``),
+with the same checks, and are built from its own sign-off run.
 
 ==========================  ==========================================  ==========================================
 Script                      Checks                                      Seen to fail on
@@ -192,17 +229,96 @@ Script                      Checks                                      Seen to 
                             corner and endpoint kind
 ==========================  ==========================================  ==========================================
 
-9. Running a script alone
-=========================
+9. Floorplan rules
+==================
+
+``check_floorplan.tcl`` (``make check-floorplan``) holds the placed
+database and the level's flow settings to the floorplan and scan targets.
+The rules shared by both levels are listed below.
+
+====================  ==========================================================================
+Rule                  Requirement
+====================  ==========================================================================
+Routing layers        ``MIN_ROUTING_LAYER`` M2 and ``MAX_ROUTING_LAYER`` M7
+Utilization           50 to 56% at the start of placement (floorplan database)
+Outline               West edge 1.5 times the south edge, database outline equal to
+                      ``DIE_AREA`` and ``CORE_AREA`` within 1.5 nm
+Banks                 Bank 1 in R0 with its east edge within one site of the core's,
+                      bank 0 in MY with 27 to 29 um of channel, panel 0 at the north
+Sequence store        R0, 14 to 20 um from the west core edge
+Grid                  Every macro on the site grid across and the M4 track grid up
+Keep-outs             No cell in a macro's row halo or a hard blockage, no open row
+                      under 14 um
+Pins                  Stream lanes of panel p on the west edge in its stripe, clocks at
+                      the west end of the south edge (first 8 um), scan in the south
+                      edge's west half, AXI4-Lite and ``irq`` in its east half, signal
+                      pins on M7 at most, supply pins on M9 only
+Supply                Every supply pin of every instance on a net of its kind
+Scan                  Only scan flops, SE from ``scan_en``, eight chains holding every
+                      scan flop and balanced within one flop
+====================  ==========================================================================
+
+The rules that differ between the levels are listed below.
+
+====================  ====================================  ====================================
+Rule                  ``bogra_bme``                         ``bogra_bme_p4``
+====================  ====================================  ====================================
+Panels                Three or four                         Four
+Stripe height         33.6 um (one macro)                   ``BME_PANEL_STRIPE`` (45.36 um)
+Bank pairs            Abutted from the north core edge      Centred in the stripe within one
+                                                            M4 track, both banks at one height
+Sequence store        In the stripe south of the panels     Centred on the border of panels 1
+                                                            and 2 within one M4 track
+Framing, descriptor   West edge, south of the stripes       West edge, within 8 um of the
+                                                            border of panels 1 and 2
+``core_rst_n``        South edge, first 8 um                With the descriptor pins
+Stream pins           In the stripe                         In the stripe, outside that band
+====================  ====================================  ====================================
+
+The settings are read from ``BME_CONFIG``, with the settings of
+``bogra_bme`` included first as make reads them. Each chain is followed
+from ``scan_in[i]`` through every branch of each net, as in the scan shift
+check, so that a functional inverter on a flop's ``QN`` does not end it.
+
+On the placements of ``bogra_bme_p4`` (without and with the panel fences)
+every rule held except the outline. ``CORE_AREA`` gives the core's east
+edge at 130.32 um, and the database has it at 130.302 um, because the core
+width of 128.16 um is no whole number of sites (0.054 um) and the flow cuts
+it to one. The check was seen to fail on a copy of the first placement with
+the bank 0 macro of panel 2 moved 5 um south, the sequence store mirrored
+(MX) and ``re_tdata[200]`` moved into the descriptor band, on a copy of the
+second with the scan input of one register file flop cut, and on either
+level's database with the other level's rules.
+
+10. Layout picture
+==================
+
+``layout_picture.tcl`` (``make picture``) draws the placement of any
+database from placement on, with the cells and macros coloured by panel
+(up to four), the shared logic grey, the macros named by panel and bank
+and the pins on the edges. ``PICTURE_STAGE`` picks the database
+(``6_final`` unless set, ``3_place`` to judge the floorplan before
+routing). The scale is fixed at 3.96 pixels per um, which gives
+``bogra_bme`` 553 by 760 pixels. The GUI leaves out unhighlighted cells
+drawn under about one pixel high, and at a smaller scale the shared logic
+of ``bogra_bme_p4`` was missing from the picture.
+
+11. Running a script alone
+==========================
 
 Every script runs from the checkout's root. The Tcl scripts run in
 ``openroad -no_init -exit`` and the shell scripts directly. Their inputs
-are the environment variables below, with the base variant under
-``build/flow`` as default.
+are the environment variables below. The defaults are those of the level
+in ``BME_LEVEL``, the base variant under ``build/flow`` for ``bogra_bme``
+and under ``build/flow_p4`` for ``bogra_bme_p4``.
 
 =====================================  =====================  ==============================================
 Variable                               Script                 Meaning
 =====================================  =====================  ==============================================
+``BME_LEVEL``                          Tcl and shell checks   ``bogra_bme`` (default) or ``bogra_bme_p4``.
+                                                              Any other name fails.
+``BME_CONFIG``                         ``check_floorplan.``   Flow settings (default ``flow/config.mk`` or
+                                       ``tcl``                ``flow/bogra_bme_p4/config.mk``)
 ``BME_ODB``                            Tcl scripts            Database (default ``6_final.odb``, and
                                                               ``2_floorplan.odb`` for ``utilization.tcl``)
 ``BME_START_ODB``                      ``utilization.tcl``    Floorplan database, with ``BME_ODB`` the end
@@ -212,10 +328,13 @@ Variable                               Script                 Meaning
 ``BME_NETLIST``                        shell scripts          Netlist, also the first argument (default
                                                               ``6_final.v``)
 ``BME_CHECK_DIR``                      shell scripts          Build folder (default ``build/checks``)
+``BME_PICTURE``                        ``layout_picture.``    Picture file (default the level's, section 1)
+                                       ``tcl``
 ``BME_CORE_RESET_CYCLES``              ``reset_xsim.sh``      Core reset length, to test the check itself
 ``BME_AXI_RESET_CYCLES``               ``reset_xsim.sh``      AXI reset length, to test the check itself
 =====================================  =====================  ==============================================
 
-The scan shift takes about six minutes of Icarus at 8,300 flops (nine at
-10,800), the reset simulation about 20 seconds, the clock check one to one
-and a half minutes, and the Vt and utilization checks a few seconds each.
+The scan shift takes about three and a half minutes of Icarus at 8,280
+flops and six at 10,783, the reset simulation about 15 seconds, the clock
+check one to one and a half minutes, and the Vt and utilization checks a
+few seconds each.

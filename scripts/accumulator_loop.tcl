@@ -1,14 +1,15 @@
 # ===========================================================================
 # accumulator_loop.tcl : accumulator loop paths at SS with OCV
 # ===========================================================================
-# Run from the checkout's root: openroad -no_init -exit this file. BME_ODB and
-# BME_SPEF name the final database and its parasitics, BME_SDC the
-# constraints. Reports every panel's
-# loop from stage W through the forwarding mux and the saturating add back
-# to W at SS, with the func SDC's derates and uncertainty and propagated
-# clocks, and fails if any of them has negative slack.
+# Run from the checkout's root: openroad -no_init -exit this file. BME_LEVEL
+# names the level, BME_ODB and BME_SPEF the final database and its
+# parasitics, BME_SDC the constraints. Reports every panel's loop from
+# stage W through the forwarding mux and the saturating add back to W at
+# SS, with the func SDC's derates and uncertainty and propagated clocks,
+# and fails if any of them has negative slack.
 
-set results  build/flow/results/asap7/bogra_bme/base
+source [file join [file dirname [info script]] level.tcl]
+
 set odb_file [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results/6_final.odb"}]
 set spef     [expr {[info exists ::env(BME_SPEF)] ? $::env(BME_SPEF) : "$results/6_final.spef"}]
 set sdc_file [expr {[info exists ::env(BME_SDC)] ? $::env(BME_SDC) : "constraints/bogra_bme_func.sdc"}]
@@ -21,6 +22,10 @@ if {[catch {
     }
   }
   read_db $odb_file
+  set block [ord::get_db_block]
+  if {[$block getName] ne $level} {
+    error "$odb_file holds [$block getName], not the level $level"
+  }
 
   # SS libraries of both flavours and the macros
   foreach vt {LVT SLVT} {
@@ -45,6 +50,26 @@ if {[catch {
   if {![llength $loop_flops]} {
     error "no stage W register found"
   }
+
+  # One per bit of the 64-bit bank word, in each panel of 64 stream bits
+  set stream_bits 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^re_tdata\[\d+\]$} [$bterm getName]]} {
+      incr stream_bits
+    }
+  }
+  set panels [expr {$stream_bits / 64}]
+  set by_panel {}
+  foreach flop $loop_flops {
+    if {![regexp {g_panel\\?\[(\d+)\\?\]} [get_full_name $flop] -> panel]} {
+      error "no panel number in [get_full_name $flop]"
+    }
+    dict incr by_panel $panel
+  }
+  if {$panels == 0 || [dict size $by_panel] != $panels || [lsort -unique [dict values $by_panel]] ne "64"} {
+    error "stage W registers by panel {$by_panel}, expected 64 in each of $panels panels"
+  }
+
   set starts [get_pins -of_objects $loop_flops -filter "direction == input && name == CLK"]
   set ends   [get_pins -of_objects $loop_flops -filter "direction == input && name == D"]
   puts "stage W registers: [llength $loop_flops]"
@@ -68,6 +93,9 @@ if {[catch {
   puts [format "loop endpoints %d, worst loop slack %.1f ps, negative %d" [llength $paths] $worst_loop $failing]
   if {![llength $paths]} {
     error "no loop path was found"
+  }
+  if {[llength $paths] != [llength $loop_flops]} {
+    error "[llength $paths] loop endpoints for [llength $loop_flops] stage W registers"
   }
   if {$failing} {
     error "$failing loop endpoints have negative slack"

@@ -1,15 +1,16 @@
 # ===========================================================================
-# check_floorplan.tcl : floorplan and scan checks of the placed bogra_bme
+# check_floorplan.tcl : floorplan and scan checks of a placed level
 # ===========================================================================
-# Run from the checkout's root: openroad -no_init -exit this file. BME_ODB
-# names the placed database (default: the base variant under build/flow),
-# and the floorplan database is read from the same folder. Exits 1 on any
-# failure, and on anything that cannot be checked.
+# Run from the checkout's root: openroad -no_init -exit this file. BME_LEVEL
+# picks the level and its rules (bogra_bme unless set), BME_CONFIG its flow
+# settings, and BME_ODB the placed database (default: the level's base
+# variant). The floorplan database is read from the same folder. Exits 1
+# on any failure, and on anything that cannot be checked.
 
-set results_default build/flow/results/asap7/bogra_bme/base
-set placed_odb    [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results_default/3_place.odb"}]
+source [file join [file dirname [info script]] level.tcl]
+
+set placed_odb    [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results/3_place.odb"}]
 set floorplan_odb [file join [file dirname $placed_odb] 2_floorplan.odb]
-set config_file   flow/config.mk
 
 set failures 0
 
@@ -48,22 +49,35 @@ proc on_grid {value origin pitch} {
 # ---------------------------------------------------------------------------
 # Flow settings
 # ---------------------------------------------------------------------------
-if {![file readable $config_file]} {
-  stop settings "$config_file is not readable"
-}
+# A derivative's settings include those of bogra_bme first and override
+# some of them, as make reads them.
 set settings {}
-set handle [open $config_file]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+
+proc read_settings {file} {
+  global settings
+  if {![file readable $file]} {
+    stop settings "$file is not readable"
   }
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+      read_settings $included
+    } elseif {[regexp {^\s*export\s+(\w+)\s*(\??=)\s*(.*?)\s*$} $line -> name operator value]} {
+      if {$operator eq "?=" && [dict exists $settings $name]} {
+        continue
+      }
+      dict set settings $name $value
+    }
+  }
+  close $handle
 }
-close $handle
+
+read_settings $config_file
 
 proc setting {name} {
-  global settings
+  global settings config_file
   if {![dict exists $settings $name]} {
-    stop settings "$name is not set in flow/config.mk"
+    stop settings "$name is not set in $config_file"
   }
   return [dict get $settings $name]
 }
@@ -90,6 +104,9 @@ set start_block [[$start_db getChip] getBlock]
 read_db $placed_odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+if {[$block getName] ne $level} {
+  stop level "$placed_odb holds [$block getName], not the level $level"
+}
 
 proc um {value} {
   global dbu
@@ -149,21 +166,39 @@ verdict [near [expr {$die_height / $die_width}] 1.5 0.001] aspect_ratio \
 set die_setting  [list {*}[setting DIE_AREA]]
 set core_setting [list {*}[setting CORE_AREA]]
 set outline_ok 1
+set differences {}
 foreach set_value [concat $die_setting $core_setting] \
-        db_value  [list $die_west $die_south $die_east $die_north $core_west $core_south $core_east $core_north] {
+        db_value  [list $die_west $die_south $die_east $die_north $core_west $core_south $core_east $core_north] \
+        edge      {die_west die_south die_east die_north core_west core_south core_east core_north} {
   if {![near $set_value $db_value]} {
     set outline_ok 0
+    lappend differences [format "%s %s set, %.3f in the database" $edge $set_value $db_value]
   }
 }
-verdict $outline_ok outline_settings "DIE_AREA {$die_setting} and CORE_AREA {$core_setting} match the database"
+verdict $outline_ok outline_settings [expr {$outline_ok ?
+  "DIE_AREA {$die_setting} and CORE_AREA {$core_setting} match the database" : [join $differences "; "]}]
 
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
-# Bank 1 flush with the east core edge (within a site) in R0, bank 0 about 28 um west of it
-# in MY, each column abutted from the north edge with panel 0 on top. The
-# sequence store in R0 in the southern stripe, about 15 um from the west.
+# One stripe per panel from the north core edge, panel 0 on top. Bank 1
+# flush with the east core edge (within a site) in R0, bank 0 about 28 um
+# west of it in MY. The sequence store in R0, 14 to 20 um from the west.
 # Every macro on the site grid across and the M4 track grid up.
+#
+# bogra_bme: stripes of one macro height, so each column is abutted from
+# the north edge, and the store lies in the stripe south of the panels.
+# bogra_bme_p4: stripes of BME_PANEL_STRIPE um, each pair centred in its
+# stripe, and the store centred on the border of panels 1 and 2.
+if {$level eq "bogra_bme"} {
+  set stripe 33.6
+  set fewest_panels 3
+} else {
+  set stripe [setting BME_PANEL_STRIPE]
+  set fewest_panels 4
+}
+set border [expr {$core_north - 2 * $stripe}]
+
 set banks {}
 set stores {}
 set macro_boxes {}
@@ -187,10 +222,9 @@ foreach inst [$block getInsts] {
   }
 }
 set panels [dict size $banks]
-verdict [expr {$panels >= 3 && $panels <= 4 && [llength $stores] == 1 && [llength $macro_boxes] == 2 * $panels + 1}] \
+verdict [expr {$panels >= $fewest_panels && $panels <= 4 && [llength $stores] == 1 && [llength $macro_boxes] == 2 * $panels + 1}] \
   macro_count "$panels panels of two fakeregfile_128x64, [llength $stores] fakeram7_128x64"
 
-set stripe 33.6
 set bank_x {}
 set macro_ok 1
 set detail {}
@@ -203,7 +237,13 @@ for {set panel 0} {$panel < $panels} {incr panel} {
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
     dict lappend bank_x $bank $x1
     set north [expr {$core_north - $panel * $stripe}]
-    set ok [expr {[$inst getOrient] eq $orient && [near $y2 $north] &&
+    if {$level eq "bogra_bme"} {
+      set in_stripe [near $y2 $north]
+    } else {
+      set pair_y1 [lindex [box_um [[dict get $banks $panel 0] getBBox]] 1]
+      set in_stripe [expr {[near [expr {($y1 + $y2) / 2}] [expr {$north - $stripe / 2}] 0.048] && [near $y1 $pair_y1]}]
+    }
+    set ok [expr {[$inst getOrient] eq $orient && $in_stripe &&
                   [$inst getPlacementStatus] in {FIRM LOCKED} &&
                   [on_grid $x1 $core_west 0.054] && [on_grid $y1 $die_south 0.048]}]
     if {!$ok} {
@@ -212,8 +252,13 @@ for {set panel 0} {$panel < $panels} {incr panel} {
     }
   }
 }
+if {$level eq "bogra_bme"} {
+  set placement "abutted from the north edge"
+} else {
+  set placement [format "pairs centred in stripes of %.2f um" $stripe]
+}
 verdict $macro_ok bank_orientation \
-  [expr {$macro_ok ? "bank 0 MY, bank 1 R0, abutted from the north edge, panel 0 on top, on grid" : [join $detail "; "]}]
+  [expr {$macro_ok ? "bank 0 MY, bank 1 R0, $placement, panel 0 on top, on grid" : [join $detail "; "]}]
 
 set bank1_x [lsort -unique -real [dict get $bank_x 1]]
 set bank0_x [lsort -unique -real [dict get $bank_x 0]]
@@ -229,11 +274,18 @@ set store [lindex $stores 0]
 lassign [box_um [$store getBBox]] x1 y1 x2 y2
 set stripe_south [expr {$core_north - $panels * $stripe}]
 set store_gap [expr {$x1 - $core_west}]
-verdict [expr {[$store getOrient] eq "R0" && $y1 >= $stripe_south && $y2 <= $stripe_south + $stripe &&
+if {$level eq "bogra_bme"} {
+  set store_row [expr {$y1 >= $stripe_south && $y2 <= $stripe_south + $stripe}]
+  set store_where [format "stripe %.2f to %.2f" $stripe_south [expr {$stripe_south + $stripe}]]
+} else {
+  set store_row [near [expr {($y1 + $y2) / 2}] $border 0.048]
+  set store_where [format "centre %.3f, border of panels 1 and 2 at %.3f" [expr {($y1 + $y2) / 2}] $border]
+}
+verdict [expr {[$store getOrient] eq "R0" && $store_row &&
                $store_gap >= 14.0 && $store_gap <= 20.0 && [on_grid $x1 $core_west 0.054] &&
                [on_grid $y1 $die_south 0.048]}] sequence_store \
-  [format "%s at %.3f %.3f, %.2f um from the west core edge, stripe %.2f to %.2f" \
-    [$store getOrient] $x1 $y1 $store_gap $stripe_south [expr {$stripe_south + $stripe}]]
+  [format "%s at %.3f %.3f, %.2f um from the west core edge, %s" \
+    [$store getOrient] $x1 $y1 $store_gap $store_where]
 
 # ---------------------------------------------------------------------------
 # Keep-outs
@@ -292,10 +344,16 @@ verdict [expr {![llength $short_rows]}] short_rows \
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
-# Stream lanes of panel p in its stripe on the west edge, framing and
-# descriptor south of the stripes. Clocks and resets at the south edge's
-# west end (first 8 um), scan in its west half, AXI4-Lite and irq in its
-# east half. Signal pins on M7 at most, supply pins on M9.
+# Stream lanes of panel p in its stripe on the west edge. Clocks and resets
+# at the south edge's west end (first 8 um), scan in its west half,
+# AXI4-Lite and irq in its east half. Signal pins on M7 at most, supply
+# pins on M9.
+#
+# bogra_bme: framing and descriptor on the west edge south of the stripes.
+# bogra_bme_p4: framing, descriptor and core_rst_n in a band of 8 um either
+# side of the border of panels 1 and 2, which no stream pin enters.
+set band 8.0
+
 proc pin_box {bterm} {
   set found {}
   foreach pin [$bterm getBPins] {
@@ -321,7 +379,7 @@ foreach bterm [$block getBTerms] {
     lappend misplaced "$name (unplaced)"
     continue
   }
-  lassign $shape box layer level
+  lassign $shape box layer routing_level
   if {$type in {POWER GROUND}} {
     foreach pin [$bterm getBPins] {
       foreach pin_shape [$pin getBoxes] {
@@ -330,7 +388,7 @@ foreach bterm [$block getBTerms] {
     }
     continue
   }
-  if {$level > 7} {
+  if {$routing_level > 7} {
     lappend high_pins "$name ($layer)"
   }
   lassign $box x1 y1 x2 y2
@@ -343,8 +401,13 @@ foreach bterm [$block getBTerms] {
     set panel [expr {$bit / 64}]
     set north [expr {$core_north - $panel * $stripe}]
     set ok [expr {$west && $mid_y <= $north && $mid_y >= $north - $stripe}]
-  } elseif {[regexp {^(re_tvalid|re_tlast|desc_)} $name]} {
+    if {$level ne "bogra_bme"} {
+      set ok [expr {$ok && abs($mid_y - $border) >= $band - 1e-3}]
+    }
+  } elseif {$level eq "bogra_bme" && [regexp {^(re_tvalid|re_tlast|desc_)} $name]} {
     set ok [expr {$west && $mid_y <= $stripe_south}]
+  } elseif {$level ne "bogra_bme" && [regexp {^(re_tvalid|re_tlast|desc_|core_rst_n$)} $name]} {
+    set ok [expr {$west && abs($mid_y - $border) <= $band + 1e-3}]
   } elseif {[regexp {^(core_clk|axi_clk|core_rst_n|axi_rst_n)$} $name]} {
     set ok [expr {$south && $mid_x <= $die_west + 8.0}]
   } elseif {[regexp {^scan_} $name]} {
@@ -443,35 +506,61 @@ verdict [expr {$scan_flops > 0 && ![llength $plain]}] scan_flops \
 verdict [expr {$scan_flops > 0 && ![llength $unlinked]}] scan_enable \
   "[llength $unlinked] scan flops with SE not on scan_en [lrange $unlinked 0 3]"
 
+# Scan inputs and scan_out ports that a net reaches through buffers,
+# inverters and lockup latches. A net of a chain reaches exactly one. The
+# search takes every branch, because a flop's QN also drives functional
+# inverters and the first load in the net's order is not always the chain.
+proc chain_targets {net} {
+  set targets {}
+  set frontier [list $net]
+  set visited [dict create [$net getName] 1]
+  while {[llength $frontier]} {
+    set current [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach bterm [$current getBTerms] {
+      if {[string match {scan_out*} [$bterm getName]]} {
+        lappend targets [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^SDF} $master] && $pin eq "SI"} {
+        lappend targets [list flop $inst]
+      } elseif {[regexp {^(BUF|HB|INV|DLL)} $master] && $pin in {A D}} {
+        set output [$inst findITerm [expr {[regexp {^DLL} $master] ? "Q" : "Y"}]]
+        set following [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        if {$following ne "NULL" && ![dict exists $visited [$following getName]]} {
+          dict set visited [$following getName] 1
+          lappend frontier $following
+        }
+      }
+    }
+  }
+  return $targets
+}
+
 proc follow_chain {port} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port] getNet]
   set flops 0
   set seen {}
-  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[string match {scan_out*} [$bterm getName]]} {
-        return [list [$bterm getName] $flops]
-      }
+  while {$net ne "NULL"} {
+    set targets [chain_targets $net]
+    if {[llength $targets] != 1} {
+      break
     }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[regexp {^SDF} $master] && $pin eq "SI"} {
-        incr flops
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if {[regexp {^(BUF|HB|INV|DLL)} $master] && $pin in {A D}} {
-        set output [expr {[regexp {^DLL} $master] ? "Q" : "Y"}]
-        set next [[$inst findITerm $output] getNet]
-        break
-      }
+    lassign [lindex $targets 0] kind target
+    if {$kind eq "port"} {
+      return [list $target $flops]
     }
-    set net $next
+    if {[dict exists $seen [$target getName]]} {
+      break
+    }
+    dict set seen [$target getName] 1
+    incr flops
+    set net [[$target findITerm QN] getNet]
   }
   return [list "" $flops]
 }

@@ -2,7 +2,8 @@
 # clock_tree.tcl : core clock insertion delay and skew
 # ===========================================================================
 
-set results  build/flow/results/asap7/bogra_bme/base
+source [file join [file dirname [info script]] level.tcl]
+
 set odb_file [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results/6_final.odb"}]
 set sdc_file [expr {[info exists ::env(BME_SDC)] ? $::env(BME_SDC) : "constraints/bogra_bme_func.sdc"}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
@@ -116,6 +117,9 @@ if {[catch {
   }
   read_db $odb_file
   set block [ord::get_db_block]
+  if {[$block getName] ne $level} {
+    error "$odb_file holds [$block getName], not the level $level"
+  }
 
   define_corners {*}[dict keys $corners]
   dict for {corner tag} $corners {
@@ -166,11 +170,13 @@ if {[catch {
   foreach pin [sta::all_registers -clock_pins] {
     dict set sinks [get_full_name $pin] $pin
   }
-  # Each register file has rclk and wclk, the sequence store has clk.
+  # Each register file has rclk and wclk, the sequence store has clk. Every
+  # panel of 64 stream bits has two register files, and there is one store.
   set macro_sinks 0
   set macros [get_cells -quiet -filter "ref_name =~ fake*"]
-  if {![llength $macros]} {
-    error "$odb_file holds no macro"
+  set stream_bits [llength [get_ports -quiet {re_tdata[*]}]]
+  if {![llength $macros] || [llength $macros] != 2 * $stream_bits / 64 + 1} {
+    error "$odb_file holds [llength $macros] macros for $stream_bits stream bits"
   }
   foreach inst $macros {
     set expected [expr {[get_property $inst ref_name] eq "fakeregfile_128x64" ? 2 : 1}]

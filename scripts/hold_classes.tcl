@@ -14,9 +14,11 @@
 # A chain that drives pins of several classes counts once, in the first
 # class of the list above that it reaches. The report also gives the
 # endpoints of each class, the masters used and the delay cells among them.
-# Environment: BME_ODB (database), BME_SDC (constraints, for the clocks).
+# Environment: BME_LEVEL (level), BME_ODB (database), BME_SDC (constraints,
+# for the clocks).
 
-set results  build/flow/results/asap7/bogra_bme/base
+source [file join [file dirname [info script]] level.tcl]
+
 set odb_file [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results/6_final.odb"}]
 set sdc_file [expr {[info exists ::env(BME_SDC)] ? $::env(BME_SDC) : "constraints/bogra_bme_func.sdc"}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
@@ -31,6 +33,9 @@ if {[catch {
     }
   }
   read_db $odb_file
+  if {[[ord::get_db_block] getName] ne $level} {
+    error "$odb_file holds [[ord::get_db_block] getName], not the level $level"
+  }
   foreach vt {LVT SLVT} {
     foreach family {AO INVBUF OA SEQ SIMPLE} {
       set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_FF_nldm_*.lib*]

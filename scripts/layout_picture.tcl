@@ -1,14 +1,21 @@
 # ===========================================================================
-# layout_picture.tcl : placement picture of the final layout
+# layout_picture.tcl : placement picture of a layout
 # ===========================================================================
 
-set results  build/flow/results/asap7/bogra_bme/base
+source [file join [file dirname [info script]] level.tcl]
+
 set odb_file [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results/6_final.odb"}]
 set picture  [expr {[info exists ::env(BME_PICTURE)] ? $::env(BME_PICTURE) : "runs/layout.png"}]
+if {$level ne "bogra_bme" && ![info exists ::env(BME_PICTURE)]} {
+  set picture runs/$level/layout.png
+}
 
-# Pixels on the long side, and margins in um around the die for the
-# caption, the panel names and the pin markers
-set long_side     760
+# Scale in pixels per um, and margins in um around the die for the
+# caption, the panel names and the pin markers. The scale is fixed, not
+# the picture's size, because the GUI leaves out unhighlighted cells drawn
+# under about one pixel high: at 760 pixels on the long side the shared
+# logic of bogra_bme_p4 was missing. bogra_bme comes to 553 x 760 pixels.
+set scale         3.96
 set caption_space 12.0
 set label_space   18.0
 set edge_space    5.0
@@ -30,6 +37,9 @@ if {![gui::enabled]} {
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
+if {[$block getName] ne $level} {
+  utl::error FLW 958 "$odb_file holds [$block getName], not the level $level"
+}
 
 set die_west  [ord::dbu_to_microns [$die xMin]]
 set die_south [ord::dbu_to_microns [$die yMin]]
@@ -145,7 +155,7 @@ add_label -position [list $caption_x [expr {$die_north + $caption_space / 2 - 0.
 set area [list [expr {$die_west - $edge_space}] [expr {$die_south - $edge_space}] \
   [expr {$die_east + $label_space}] [expr {$die_north + $caption_space}]]
 lassign $area x1 y1 x2 y2
-set width [expr {round($long_side * min(1.0, ($x2 - $x1) / ($y2 - $y1)))}]
+set width [expr {round($scale * ($x2 - $x1))}]
 
 set scratch "[file rootname $picture].partial.png"
 file delete $scratch

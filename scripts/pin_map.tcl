@@ -5,18 +5,24 @@
 # and span along the edge, west edge from north to south, then south edge
 # from west to east. Supply pins are the M9 straps.
 
-set results  build/flow/results/asap7/bogra_bme/base
+source [file join [file dirname [info script]] level.tcl]
+
 set odb_file [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results/6_final.odb"}]
 
+# Stream groups, one per panel, are added once the ports are known. In
+# bogra_bme_p4 the two resets sit on different edges.
 set groups {
-  "re_tdata[0:63]"    {re_tdata\[([0-9]|[1-5][0-9]|6[0-3])\]}
-  "re_tdata[64:127]"  {re_tdata\[(6[4-9]|[7-9][0-9]|1[01][0-9]|12[0-7])\]}
-  "re_tdata[128:191]" {re_tdata\[(12[89]|1[3-8][0-9]|19[01])\]}
   "re_tvalid, re_tlast" {re_tvalid|re_tlast}
   "desc_valid, desc_ready" {desc_valid|desc_ready}
   "desc_data[31:0]"   {desc_data\[[0-9]+\]}
   "core_clk, axi_clk" {core_clk|axi_clk}
-  "core_rst_n, axi_rst_n" {core_rst_n|axi_rst_n}
+}
+if {$level eq "bogra_bme"} {
+  lappend groups "core_rst_n, axi_rst_n" {core_rst_n|axi_rst_n}
+} else {
+  lappend groups "core_rst_n" {core_rst_n} "axi_rst_n" {axi_rst_n}
+}
+lappend groups {*}{
   "scan_en"           {scan_en}
   "scan_in[7:0]"      {scan_in\[[0-9]\]}
   "scan_out[7:0]"     {scan_out\[[0-9]\]}
@@ -32,6 +38,25 @@ if {[catch {
   read_db $odb_file
   set block [ord::get_db_block]
   set die [$block getDieArea]
+  if {[$block getName] ne $level} {
+    error "$odb_file holds [$block getName], not the level $level"
+  }
+
+  set stream_bits 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^re_tdata\[[0-9]+\]$} [$bterm getName]]} {
+      incr stream_bits
+    }
+  }
+  set stream_groups {}
+  for {set low 0} {$low < $stream_bits} {incr low 64} {
+    set bits {}
+    for {set bit $low} {$bit < $low + 64} {incr bit} {
+      lappend bits $bit
+    }
+    lappend stream_groups "re_tdata\[$low:[expr {$low + 63}]\]" "re_tdata\\\[([join $bits |])\\\]"
+  }
+  set groups [concat $stream_groups $groups]
 
   set taken {}
   set rows {}

@@ -6,18 +6,26 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-netlist=${1:-${BME_NETLIST:-build/flow/results/asap7/bogra_bme/base/6_final.v}}
-work=${BME_CHECK_DIR:-build/checks}/reset_xsim
-core_cycles=${BME_CORE_RESET_CYCLES:-4}
-axi_cycles=${BME_AXI_RESET_CYCLES:-2}
-check_cycles=32
 
 fail() {
   echo "reset_xsim: FAIL ($1)"
   exit 1
 }
 
+level=${BME_LEVEL:-bogra_bme}
+case $level in
+  bogra_bme)    work_home=build/flow ;;
+  bogra_bme_p4) work_home=build/flow_p4 ;;
+  *)            fail "BME_LEVEL is bogra_bme or bogra_bme_p4, not '$level'" ;;
+esac
+netlist=${1:-${BME_NETLIST:-$work_home/results/asap7/$level/base/6_final.v}}
+work=${BME_CHECK_DIR:-build/checks}/reset_xsim
+core_cycles=${BME_CORE_RESET_CYCLES:-4}
+axi_cycles=${BME_AXI_RESET_CYCLES:-2}
+check_cycles=32
+
 [[ -r $netlist ]] || fail "$netlist is not readable"
+grep -q -E "^module $level \(" "$netlist" || fail "$netlist holds no module $level"
 [[ $core_cycles =~ ^[0-9]+$ && $axi_cycles =~ ^[0-9]+$ ]] || fail "reset lengths must be whole cycles"
 mkdir -p "$work" || fail "cannot create $work"
 
@@ -81,7 +89,7 @@ module reset_xsim_tb;
   wire [1:0]   s_axil_rresp;
   wire [7:0]   scan_out;
 
-  bogra_bme dut (
+  $level dut (
     .core_clk       (core_clk),
     .axi_clk        (axi_clk),
     .core_rst_n     (core_rst_n),

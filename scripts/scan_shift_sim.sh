@@ -6,13 +6,20 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-netlist=${1:-${BME_NETLIST:-build/flow/results/asap7/bogra_bme/base/6_final.v}}
-work=${BME_CHECK_DIR:-build/checks}/scan_shift
 
 fail() {
   echo "scan_shift_sim: FAIL ($1)"
   exit 1
 }
+
+level=${BME_LEVEL:-bogra_bme}
+case $level in
+  bogra_bme)    work_home=build/flow ;;
+  bogra_bme_p4) work_home=build/flow_p4 ;;
+  *)            fail "BME_LEVEL is bogra_bme or bogra_bme_p4, not '$level'" ;;
+esac
+netlist=${1:-${BME_NETLIST:-$work_home/results/asap7/$level/base/6_final.v}}
+work=${BME_CHECK_DIR:-build/checks}/scan_shift
 
 [[ -r $netlist ]] || fail "$netlist is not readable"
 mkdir -p "$work" || fail "cannot create $work"
@@ -23,7 +30,7 @@ mkdir -p "$work" || fail "cannot create $work"
 scripts/cell_models.sh "$work/models" || fail "cell models"
 
 start=$SECONDS
-python3 scripts/scan_shift_tb.py "$netlist" "$work/scan_shift_tb.v" | tee "$work/chains.log"
+python3 scripts/scan_shift_tb.py --top "$level" "$netlist" "$work/scan_shift_tb.v" | tee "$work/chains.log"
 [[ ${PIPESTATUS[0]} -eq 0 ]] || fail "chains do not meet the structure, see $work/chains.log"
 
 # ---------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 # ===========================================================================
 """Trace the scan chains of a flat gate-level netlist and write the shift testbench.
 
-Usage: scan_shift_tb.py NETLIST TESTBENCH [--chains 8] [--seed 1]
+Usage: scan_shift_tb.py NETLIST TESTBENCH [--top NAME] [--chains 8] [--seed 1]
 """
 
 import argparse
@@ -350,6 +350,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
     parser.add_argument("testbench")
+    parser.add_argument("--top", help="module name that the netlist must hold")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--seed", type=int, default=0x5EED1)
     options = parser.parse_args()
@@ -357,6 +358,8 @@ def main():
     try:
         with open(options.netlist) as handle:
             top, ports, instances, aliases = Parser(tokenize(handle.read())).module()
+        if options.top and top != options.top:
+            raise NetlistError(f"the netlist holds {top}, not {options.top}")
 
         for port in ("core_clk", "axi_clk", "scan_en", "scan_in", "scan_out"):
             if port not in ports:

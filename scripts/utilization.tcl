@@ -2,7 +2,8 @@
 # utilization.tcl : core utilization at the start and end
 # ===========================================================================
 
-set results    build/flow/results/asap7/bogra_bme/base
+source [file join [file dirname [info script]] level.tcl]
+
 set odb_file   [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results/2_floorplan.odb"}]
 set start_file [expr {[info exists ::env(BME_START_ODB)] ? $::env(BME_START_ODB) : ""}]
 
@@ -46,6 +47,9 @@ proc load_block {file} {
   set chip [$db getChip]
   if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
     error "$file holds no block"
+  }
+  if {[[$chip getBlock] getName] ne $::level} {
+    error "$file holds [[$chip getBlock] getName], not the level $::level"
   }
   return [$chip getBlock]
 }

@@ -1,6 +1,8 @@
 # ===========================================================================
-# view_liberty.tcl : timing model of bogra_bme at one corner
+# view_liberty.tcl : timing model of a level at one corner
 # ===========================================================================
+
+source [file join [file dirname [info script]] level.tcl]
 
 set corner $::env(BME_CORNER)
 
@@ -8,6 +10,9 @@ foreach file $::env(BME_LIBS) {
   read_liberty $file
 }
 read_db $::env(BME_ODB)
+if {[[ord::get_db_block] getName] ne $level} {
+  error "$::env(BME_ODB) holds [[ord::get_db_block] getName], not the level $level"
+}
 read_sdc $::env(BME_SDC)
 read_spef $::env(BME_SPEF)
 
@@ -15,4 +20,4 @@ read_spef $::env(BME_SPEF)
 # chip's source latency does not.
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name bogra_bme_$corner -cell_name bogra_bme $::env(BME_LIBERTY)
+write_timing_model -library_name ${level}_$corner -cell_name $level $::env(BME_LIBERTY)

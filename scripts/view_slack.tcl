@@ -2,6 +2,8 @@
 # view_slack.tcl : worst slack of the hand-off views in OpenSTA
 # ===========================================================================
 
+source [file join [file dirname [info script]] level.tcl]
+
 set mode   $::env(BME_MODE)
 set corner $::env(BME_CORNER)
 
@@ -9,7 +11,7 @@ foreach file $::env(BME_LIBS) {
   read_liberty $file
 }
 read_verilog $::env(BME_NETLIST)
-link_design bogra_bme
+link_design $level
 read_sdc $::env(BME_SDC)
 read_spef $::env(BME_SPEF)
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# views.mk : hand-off views of bogra_bme
+# views.mk : hand-off views of a level
 # ===========================================================================
 
 .PHONY: views views-only view-files view-signoff view-checks \
@@ -11,10 +11,12 @@
 # views-only builds from any results folder and sign-off run, without the
 # flow's stage targets:
 #   make views-only VIEW_RESULTS=DIR SIGNOFF_RUN=DIR VIEWS=DIR
-VIEWS        ?= build/views/bogra_bme
-VIEW_WORK    ?= $(dir $(VIEWS))work
+# Each level has its own views, scratch folder and sign-off run. The files
+# take the level's name (bogra_bme_p4.lef, bogra_bme_p4_SS.lib).
+VIEWS        ?= build/views/$(LEVEL)
+VIEW_WORK    ?= $(dir $(VIEWS))work$(subst /,_,$(LEVEL_FOLDER))
 VIEW_RESULTS ?= $(RESULTS)
-SIGNOFF_RUN  ?= $(SIGNOFF_HOME)/bogra_bme
+SIGNOFF_RUN  ?= $(SIGNOFF_HOME)/$(LEVEL)
 VIEW_JOBS    ?= 3
 
 VIEW_PYTHON   = $(or $(PYTHON_EXE),python3)
@@ -58,11 +60,11 @@ $(VIEW_WORK)/liberty/%.lib: $(VIEW_NLDM)/%.lib
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
-VIEW_SDC     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bogra_bme_$(mode)_$(corner).sdc))
-VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bogra_bme_$(corner).lib)
+VIEW_SDC     = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(mode)_$(corner).sdc))
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
 VIEW_SLACK   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/slack_$(mode)_$(corner).log))
-VIEW_FILES   = $(VIEWS)/bogra_bme.gds $(VIEWS)/bogra_bme.v $(VIEWS)/bogra_bme.spef \
-               $(VIEWS)/bogra_bme.lef $(VIEW_SDC) $(VIEW_LIBERTY)
+VIEW_FILES   = $(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef \
+               $(VIEWS)/$(LEVEL).lef $(VIEW_SDC) $(VIEW_LIBERTY)
 
 views: final
 	@$(MAKE) --no-print-directory views-only
@@ -77,25 +79,25 @@ views-only:
 
 view-files: $(VIEW_FILES)
 
-$(VIEWS)/bogra_bme.gds: $(VIEW_RESULTS)/6_final.gds
+$(VIEWS)/$(LEVEL).gds: $(VIEW_RESULTS)/6_final.gds
 	cp $< $@
 
-$(VIEWS)/bogra_bme.v: $(VIEW_RESULTS)/6_final.v
+$(VIEWS)/$(LEVEL).v: $(VIEW_RESULTS)/6_final.v
 	cp $< $@
 
 # One SPEF serves every corner. The kit has one set of extraction rules,
 # and sign-off reads the same parasitics at SS, TT and FF.
-$(VIEWS)/bogra_bme.spef: $(VIEW_RESULTS)/6_final.spef
+$(VIEWS)/$(LEVEL).spef: $(VIEW_RESULTS)/6_final.spef
 	cp $< $@
 
-$(VIEWS)/bogra_bme.lef: $(VIEW_RESULTS)/6_final.odb scripts/view_lef.tcl
+$(VIEWS)/$(LEVEL).lef: $(VIEW_RESULTS)/6_final.odb scripts/view_lef.tcl
 	BME_ODB=$< BME_LEF=$@ $(VIEW_OPENROAD) scripts/view_lef.tcl > $(VIEW_WORK)/lef.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/lef.log; exit 1; }
 
 # Constraints of each mode and corner, with the port budgets resolved on
 # the final layout. The func SDC without driving cells or case analysis
 # also goes to the timing model.
-$(VIEWS)/bogra_bme_%.sdc: $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef $(VIEW_SEQ) \
+$(VIEWS)/$(LEVEL)_%.sdc: $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef $(VIEW_SEQ) \
                           constraints/bogra_bme_func.sdc constraints/bogra_bme_shift.sdc \
                           scripts/view_sdc.tcl scripts/view_sdc.py
 	BME_MODE=$(call view_mode,$*) BME_CORNER=$(call view_corner,$*) BME_RAW=$(VIEW_WORK)/timer_$* \
@@ -109,9 +111,9 @@ $(VIEWS)/bogra_bme_%.sdc: $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.sp
 
 # Each corner in a session of its own: with several corners loaded, the
 # fast model takes the slow clock-to-output.
-$(VIEWS)/bogra_bme_%.lib: $(VIEWS)/bogra_bme_func_%.sdc $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef \
+$(VIEWS)/$(LEVEL)_%.lib: $(VIEWS)/$(LEVEL)_func_%.sdc $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef \
                           scripts/view_liberty.tcl
-	BME_CORNER=$* BME_LIBS='$(strip $(call view_libs,$*))' BME_SDC=$(VIEW_WORK)/model_func_$*.sdc \
+	BME_LEVEL=$(LEVEL) BME_CORNER=$* BME_LIBS='$(strip $(call view_libs,$*))' BME_SDC=$(VIEW_WORK)/model_func_$*.sdc \
 	BME_ODB=$(VIEW_RESULTS)/6_final.odb BME_SPEF=$(VIEW_RESULTS)/6_final.spef BME_LIBERTY=$@ \
 	  $(VIEW_OPENROAD) scripts/view_liberty.tcl > $(VIEW_WORK)/liberty_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/liberty_$*.log; exit 1; }
@@ -127,16 +129,16 @@ view-signoff:
 # Checks
 # ---------------------------------------------------------------------------
 # Each prints its figures and ends with PASS or FAIL.
-$(VIEW_WORK)/slack_%.log: $(VIEWS)/bogra_bme_%.sdc $(VIEWS)/bogra_bme.v $(VIEWS)/bogra_bme.spef scripts/view_slack.tcl
-	BME_MODE=$(call view_mode,$*) BME_CORNER=$(call view_corner,$*) \
+$(VIEW_WORK)/slack_%.log: $(VIEWS)/$(LEVEL)_%.sdc $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef scripts/view_slack.tcl
+	BME_LEVEL=$(LEVEL) BME_MODE=$(call view_mode,$*) BME_CORNER=$(call view_corner,$*) \
 	BME_LIBS='$(strip $(call view_libs,$(call view_corner,$*)))' BME_SDC=$< \
-	BME_NETLIST=$(VIEWS)/bogra_bme.v BME_SPEF=$(VIEWS)/bogra_bme.spef \
+	BME_NETLIST=$(VIEWS)/$(LEVEL).v BME_SPEF=$(VIEWS)/$(LEVEL).spef \
 	  $(VIEW_STA) scripts/view_slack.tcl > $@.partial 2>&1 \
 	  || { tail -20 $@.partial; exit 1; }
 	mv $@.partial $@
 
 view-check-lef:
-	$(VIEW_PYTHON) scripts/view_check_lef.py $(VIEWS)/bogra_bme.lef $(VIEWS)/bogra_bme.gds \
+	$(VIEW_PYTHON) scripts/view_check_lef.py $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).gds \
 	  --lyt $(VIEW_PLATFORM)/KLayout/asap7.lyt
 
 view-check-liberty:

@@ -2,7 +2,8 @@
 # vt_mix.tcl : share of SLVT standard cells
 # ===========================================================================
 
-set results  build/flow/results/asap7/bogra_bme/base
+source [file join [file dirname [info script]] level.tcl]
+
 set odb_file [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results/6_final.odb"}]
 
 # The specification's 25% can be tightened here, never loosened.
@@ -24,6 +25,9 @@ if {[catch {
   }
   read_db $odb_file
   set block [ord::get_db_block]
+  if {[$block getName] ne $level} {
+    error "$odb_file holds [$block getName], not the level $level"
+  }
 
   set counted 0
   set excluded 0

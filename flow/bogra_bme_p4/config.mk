@@ -22,9 +22,10 @@ export VERILOG_FILES          = $(sort $(wildcard rtl/bme_*.v)) rtl/p4/bogra_bme
 # ---------------------------------------------------------------------------
 # The outline of the four-panel placement trial: 132.48 x 198.72 um (1.5:1,
 # west edge long), sized like bogra_bme's for about 53% at the start of
-# placement, with the same 2.16 um margin.
+# placement, with the same 2.16 um margin. The core is 2,373 sites wide,
+# so its east edge falls at 130.302 um.
 export DIE_AREA               = 0 0 132.48 198.72
-export CORE_AREA              = 2.16 2.16 130.32 196.56
+export CORE_AREA              = 2.16 2.16 130.302 196.56
 
 # Each panel's stripe, from the north edge of the core (flow/bogra_bme_p4/
 # floorplan.tcl); the shared logic takes the strip south of the four.
