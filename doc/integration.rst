@@ -116,10 +116,13 @@ and 49 to 63 ps at FF.
 
 The SDC holds 8 ps of hold uncertainty on every clock, and the hold repair
 inside the macro works to a further 15 ps. That margin covers the loss from
-the repair to the routed layout (6.8 ps in run c1), the difference between
-the flow's timer and sign-off (1.9 ps) and the 4 to 6 ps by which a block's
-hold reads worse in flat timing at a chip top. The worst hold slack at FF in
-run c2 is +10.7 ps at sign-off (run so7).
+the repair to the routed layout (6.8 ps in run c1) and the difference between
+the flow's timer and sign-off (1.9 ps), both measured, and 6 ps by which a
+block's hold is assumed to read worse in flat timing at a chip top. The last
+part is not measured, since there is no top. It is the upper end of the 4 to
+6 ps that the sign-off command's manual gives for ASAP7 blocks (closing
+notes), and the integrator should check hold at the top in flat timing. The
+worst hold slack at FF in run c2 is +10.7 ps at sign-off (run so7).
 
 5. Pins
 =======

@@ -71,11 +71,14 @@ export MACRO_ROWS_HALO_Y      = 1
 export POST_FLOORPLAN_TCL     = flow/scan_insert.tcl
 export PDN_TCL                = flow/pdn.tcl
 
-# Hold margin in ps on top of the SDC's 8 ps hold uncertainty, from run
-# c1's own figures: the last hold repair (at global route) ended 6.8 ps
-# above the flow's final hold (+13.0 to +6.2 ps), sign-off read 1.9 ps less
-# than the flow (+4.3 ps), and a block's hold reads 4 to 6 ps worse in flat
-# timing at a chip top than alone. 6.8 + 1.9 + 6 rounds up to 15.
+# Hold margin in ps on top of the SDC's 8 ps hold uncertainty. Run c1
+# measured two parts: the last hold repair (at global route) ended 6.8 ps
+# above the flow's final hold (+13.0 to +6.2 ps), and sign-off read 1.9 ps
+# less than the flow (+4.3 ps). The third is an assumption, as there is no
+# top to measure it on: 6 ps for hold that reads worse in flat timing at a
+# chip top than in the block alone, the upper end of the 4 to 6 ps that the
+# sign-off command's manual gives for ASAP7 blocks (closing notes). 6.8 +
+# 1.9 + 6 rounds up to 15.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 

@@ -113,8 +113,9 @@ chain 6), 1.9 ps below the flow's +6.2 ps.
 The margin of the hold repair, on top of the SDC's 8 ps hold uncertainty,
 follows from run c1's figures. The last repair (at global route) ended at
 +13.0 ps and the flow's final hold at +6.2 ps, so routing took 6.8 ps.
-Sign-off read 1.9 ps less than the flow. A block's hold reads 4 to 6 ps
-worse in flat timing at a chip top than alone. The sum, 6.8 + 1.9 + 6,
+Sign-off read 1.9 ps less than the flow. A block's hold is assumed to read
+6 ps worse in flat timing at a chip top than alone (section 7). The sum,
+6.8 + 1.9 + 6,
 gives a margin of 15 ps (run c1 used 13 ps, from the smaller losses of
 runs pd and r2).
 
@@ -212,6 +213,7 @@ FF (+10.7 ps) is a squarer's partial product of panel 1 captured by panel
 ==============
 
 Hold in flat timing at a chip top was not run, since there is no top. The
-margin of section 4 takes the 4 to 6 ps of that loss from a measurement on
-another block. The placement is not fenced into the panel stripes of the
+margin of section 4 assumes 6 ps for that loss, the upper end of the 4 to
+6 ps that the sign-off command's manual gives for ASAP7 blocks (closing
+notes). No record of a measurement stands behind it. The placement is not fenced into the panel stripes of the
 floorplan.

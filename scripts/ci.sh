@@ -52,6 +52,12 @@ run_check floorplan_rules make check-floorplan
 run_check early signoff run signoff/bogra_bme.toml -j "${NUM_CORES:-8}" \
   --early build/flow/results/asap7/bogra_bme/base/3_place.odb --out build/signoff/ci_early
 
+# Four-panel level
+run_check place_p4           make place LEVEL=bogra_bme_p4
+run_check floorplan_rules_p4 make check-floorplan LEVEL=bogra_bme_p4
+run_check early_p4 signoff run signoff/bogra_bme_p4.toml -j "${NUM_CORES:-8}" \
+  --early build/flow_p4/results/asap7/bogra_bme_p4/base/3_place.odb --out build/signoff/ci_early_p4
+
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
