@@ -16,10 +16,10 @@ files in tests/cases.
 1. Runs
 =======
 
-The twelve runs are listed below with their length in core cycles, as
-printed in the bench run of 2026-12-25. Seeds 3 and 4 of the random run
-share one run, with both resets between them, because the sign-off tool
-takes at most twelve runs.
+The twelve runs are listed below with their length in core cycles at three
+panels, as printed in the sign-off run ``tb2_p3`` (section 5). Seeds 3 and 4
+of the random run share one run, with both resets between them, because the
+sign-off tool takes at most twelve runs.
 
 =========================  ========  ================================================================
 Run                        Cycles    Checks
@@ -29,14 +29,16 @@ Run                        Cycles    Checks
                                      ``DONE`` read on both sides of its edge
 ``zp_directed``            8,165     Every ZP element of a full burst updates one word; interference
                                      saturation
-``arithmetic``             77,235    G = 2 and 48, group and field saturation, ties, same-word
-                                     spacings of 1 to 4 and mixed
+``arithmetic``             80,119    G = 2 and 48, group and field saturation, group sums saturated
+                                     at both ends in I and Q on every lane, ties, same-word spacings
+                                     of 1 to 4 and mixed
 ``framing``                15,089    Bursts of 1 to 3 and 3,168, ``tlast`` early and late, beats
                                      without a descriptor, tail after a core reset
 ``abort``                  35,445    Abort by disable, AXI reset and ``first`` descriptor; disable
                                      with a held descriptor, during ranking and during the last burst
-``resets``                 91,983    Each reset alone and both together at minimum length, in each
-                                     cycle of a crossing transfer, first cycle after each reset
+``resets``                 92,159    Each reset alone and both together at minimum length, in each
+                                     cycle of a crossing transfer, first cycle after each reset;
+                                     every core-side register read and written in a core reset
 ``results``                11,369    Reads against a completion, overrun, clear against event,
                                      acknowledge in the completion cycle
 ``registers``              15,703    Reset values, strobes, store window, back-to-back accesses
@@ -48,8 +50,8 @@ Run                        Cycles    Checks
 ``random``, seeds 3 and 4  63,693    As seed 1, seed 4 after seed 3
 =========================  ========  ================================================================
 
-The twelve runs take 554,830 core cycles and 3.5 s of simulation in the
-bench run of 2026-12-25, against a budget of 40 s.
+The twelve runs take 557,890 core cycles and 2.6 s of simulation at three
+panels, against a budget of 40 s.
 
 2. Result timing
 ================
@@ -76,27 +78,93 @@ from it (second sweep, ``DONE`` must read 1). Its figure
 after a sweep's last beat, less the edge of that beat, for the slower of its
 two sweeps, and it must equal the prediction as well.
 
-In the bench run of 2026-12-25 every one of the 177 completions of the
-twelve runs was timed, at latencies of 153 to 158 cycles, and none differed
-from the prediction. Both workload sweeps end with no work left in the
-lanes (153 cycles). Most other sweeps close a group on their last beat (158
-cycles).
+3. Group-sum saturation
+=======================
 
-3. Results
+The rounded group sum R saturates at 131,071 and -131,072 (interface
+specification, section Coherent combining and squaring). Only a group of at
+least 32 elements near full scale, all of one sign after descrambling,
+leaves that range. The directed case ``group_saturation``
+reaches both ends in I and in Q on every lane with a stimulus mode of its
+own, which the case generator and the bench share. An NZP element of lane
+``l`` in a burst on sequence entry ``e`` carries (a + jb) T j^(l+e), where
+a + jb is its Gold symbol and T = 32,767 the target, so it descrambles to
+2T j^(l+e). A full group of 48 then sums to 3,145,632 or -3,145,632 in one
+part and to 0 in the other. The four bursts use entries 0 to 3 (beams 3,
+12, 7 and 0), so every lane takes all four directions. Each burst of 500
+elements ends in a partial group of 20, which reduces to 81,918 or -81,917
+and stays in range.
+
+The generator refuses to write the case unless the model saw every lane
+saturate I and Q at both ends, and unless the model's beam sums equal the
+figures below, which are worked out by hand. Beams 0 and 12 tie in every
+panel and are reported lower beam first.
+
+=================================  ==================  ================================
+Lane pair of a panel               Full group adds     Beam sum (10 full groups and
+                                                       the partial group)
+=================================  ==================  ================================
+Both lanes positive                2,147,450,880       22,313,328,640
+One lane each way                  2,147,467,264       22,313,482,240
+Both lanes negative                2,147,483,648       22,313,635,841
+=================================  ==================  ================================
+
+The arithmetic run compares all words of the result window with the case
+file and with the bench's own scoreboard, which rounds and saturates each
+group sum as the interface specification states.
+
+4. Accesses during a core reset
+===============================
+
+An access to a core-side register that arrives while ``core_rst_n`` is low
+must complete with SLVERR and read data 0, and a write must have no effect
+(interface specification, sections Resets and Register map). The resets run
+holds the core reset while it reads, and then writes with all ones, every
+core-side register: ``STATUS``, ``SWEEP_COUNT``, ``DROP_COUNT``,
+``RESULT_SWEEP``, the first and last words of the result window and both
+words of sequence entry 0. Every answer must be SLVERR. In the same reset
+the AXI-side registers, and the unmapped addresses 0x024, 0x0FC, 0x3FC,
+0x800 and the first word past the result window, are written and read and
+must answer OKAY. After the reset, entry 0 must still read the value
+written before it, and a write of the high word of entry 1 must take the
+low word that the staging register held before the reset.
+
+5. Results
 ==========
 
-Every run passes on the RTL in the bench run of 2026-12-25. Its coverage
-check finds 98.6% of the RTL's lines (725 of 735) and 96.6% of its branches
-(338 of 350) reached. The mutant figures of the mutant run of 2026-12-25
-are listed below. A mutant that a proof shows to change no output is
-replaced by another draw.
+Every run passes on the RTL at both panel counts. The sign-off runs were
+made on the working tree of commit 95e0445 with the bench, model and case
+changes of sections 3 and 4 in place but not yet committed, in the folders
+``build/signoff/tb2_p3`` (three panels) and ``build/signoff/tb2_p4`` (four
+panels). Both pass lock, design, bench, coverage and mutants. The figures
+at three panels are listed below, beside those of the runs before the two
+new checks (``build/signoff/tb_p3``).
 
-==============  ================  ===============  ======================
-Sample          Caught            Bar              Proved and replaced
-==============  ================  ===============  ======================
-All modules     28 of 30 (93.3%)  85% (26 of 30)   1
-Control logic   19 of 20 (95.0%)  70% (14 of 20)   1
-==============  ================  ===============  ======================
+=================================  ==================  ==================  ======================
+Figure                             Before              After               Bar
+=================================  ==================  ==================  ======================
+Core cycles, all runs              554,830             557,890
+Sweeps timed at the ports          177 of 177          178 of 178
+Lines reached                      98.6% (725 of 735)  98.8% (726 of 735)  90%
+Branches reached                   96.6% (338 of 350)  97.7% (342 of 350)  90%
+Mutants, all modules               28 of 30, 1 proved  28 of 30, 1 proved  85% (26 of 30)
+Mutants, control logic             19 of 20, 1 proved  19 of 20, 1 proved  70% (14 of 20)
+=================================  ==================  ==================  ======================
+
+The line and the four branches now reached are the negative limit of the
+I group sum and both limits of the Q group sum in the lane combiner. The
+unreached lines left are a sequence store access that waits for the
+previous one to finish on the core side (register file), the zero-length
+branch of the descriptor and the default state of the sequencer, and a
+kill in the measure state of the stream input. The mutant draw is the same
+as before, and the new checks catch none of its mutants that was not
+already caught, so the mutant figures do not change. A mutant that a proof
+shows to change no output is replaced by another draw.
+
+Every sweep of every run was timed at the ports, at latencies of 153 to
+158 cycles, and none differed from the prediction of section 2. Both
+workload sweeps end with no work left in the lanes (153 cycles). Most other
+sweeps close a group on their last beat (158 cycles).
 
 The mutant that sets the drain delay after the last burst to 6 cycles in
 place of 3 survived before the exact timing check, because the result then
@@ -104,12 +172,12 @@ comes three cycles later, still inside the limit of 300. It is now caught
 (first failing run ``abort``), since ``desc_ready`` and ``irq`` come three
 cycles late on every sweep whose lanes are idle at its end.
 
-4. Mutants that the ports cannot show
+6. Mutants that the ports cannot show
 =====================================
 
-Three mutants survive in the mutant run of 2026-12-25, and the reasoning
-below finds no input that shows them at the ports. They stay listed here
-rather than being removed from the design.
+Three mutants survive the sign-off draw at three panels (``tb2_p3``), and
+the reasoning below finds no input that shows them at the ports. They stay
+listed here rather than being removed from the design.
 
 =================================================  =========================================================
 Mutant                                             Why no output changes
@@ -122,7 +190,50 @@ Group-close flag set by reset or flush             The extra group is empty, rou
 (``bme_lane_combiner``)
 =================================================  =========================================================
 
-5. Four-panel level
+A second draw at four panels (``--seed 2``) is not part of sign-off. Before
+the checks of sections 3 and 4 it left six survivors (``tb_p4_seed2``), and
+two of them showed gaps of the bench at both panel counts. With those checks
+in place the same draw (``tb2_p4_seed2``) catches 29 of 30 mutants of all
+modules and 17 of 20 of the control logic, against 28 of 30 and 16 of 20
+before, with none proved. The six are listed below.
+
+=================================================  ===========================  ==================================================
+Mutant                                             Result                       Reason
+=================================================  ===========================  ==================================================
+Bit 0 of the negative Q limit set, so R saturates  Caught (``arithmetic``)      Section 3
+at -131,071 (lane 0 of panel 3,
+``bme_lane_combiner``)
+The counters left out of the core-side decode of   Caught (``resets``)          Section 4
+writes (``bme_regfile``)
+Clock gate of panel 3's accumulator store held     Survives                     Clock gate only, see below
+open (``bme_clock_gate``)
+Enable of panel 0's accumulator store gate held    Survives                     Clock gate only, see below
+at 1 (``bme_acc_store``)
+Input-valid term of the gate of lane 1 of panel 2  Survives                     The term feeds nothing but the gate enable
+held at 1 (``bme_lane_combiner``)
+Pass end flagged in every cycle by panel 2's       Survives                     See below
+store (``bme_acc_store``)
+=================================================  ===========================  ==================================================
+
+A gate held open gives its flops extra edges and nothing else. Every
+flop behind the lane and store gates either carries a valid bit, which is
+only set at an edge where the gate is open anyway, or keeps its value in a
+cycle without valid input (the running group sum adds 0, and the group
+restart flag changes only on a valid bit). The extra edges load only
+registers that nothing reads before they are loaded again at an open edge.
+The macros take the ungated clock. Low power is the purpose of these
+gates, and the bench does not measure it.
+
+The pass-done flag of a store reaches only its own gate enable and the
+sequencer. The sequencer ends a clear or ranking pass when every panel has
+flagged its end. All panels start each pass at the same edge and count the
+same 128 addresses, so the other panels' flags arrive at the edge that the
+mutated one would have given, and the pass ends there as before.
+
+All four surviving mutants pass every run, in which the result timing of
+every sweep is checked to the cycle at ``desc_ready`` and ``irq``.
+
+7. Four-panel level
 ===================
 
 The level ``bogra_bme_p4`` is the same RTL at ``PANELS`` = 4, with eight
@@ -133,8 +244,9 @@ bench defines: ``BME_DUT`` names the module under test and ``BME_PANELS``
 sets the bench's panel count. Without them the bench builds ``bogra_bme``
 at three panels. The scoreboard, the stimulus, the result window and the
 ``ID`` check follow the panel count. The check of accesses during a core
-reset reads the last word of the result window, which at four panels lies
-in 0x1C0 to 0x1FF, a range that is unmapped at three panels.
+reset reads and writes the last word of the result window, which at four
+panels lies in 0x1C0 to 0x1FF, a range that is unmapped at three panels,
+and expects OKAY from the first word past the window.
 
 The directed cases are generated by the reference model at four panels and
 kept in tests/cases/p4. The directed ZP sweep and the other cases are
@@ -143,37 +255,38 @@ timing of every sweep is checked as section 2 describes.
 CI runs this sign-off on every landing, after a check that the generated
 top still matches ``bogra_bme`` with ``PANELS`` = 4.
 
-The figures of the sign-off run at four panels (``--out
-build/signoff/tb_p4``, on 2026-12-25) are listed below. The run was made on
-the working tree of commit 01f103b, with the bench, model and case changes
-of this section in place but not yet committed.
+The figures at four panels are listed below, for the run before the checks
+of sections 3 and 4 (``build/signoff/tb_p4``, made on the working tree of
+commit 01f103b) and for the run with them (``build/signoff/tb2_p4``,
+section 5).
 
-=================================  ==================================  ================
-Figure                             Four panels                         Bar
-=================================  ==================================  ================
-Runs passed                        12 of 12
-Core cycles, all runs              565,078
-Simulation time                    3.4 s                               40 s
-Sweeps timed at the ports          175 of 175, at 153 to 158 cycles
-``bench_re_per_panel_cycle``       2.0000                              at least 1.99
-``bench_result_latency_cycles``    153                                 at most 300
-Lines reached                      98.6% (725 of 735)                  90%
-Branches reached                   96.6% (338 of 350)                  90%
-Mutants, all modules               29 of 30 (96.7%), 1 proved          85% (26 of 30)
-Mutants, control logic             20 of 20 (100%), 1 proved           70% (14 of 20)
-=================================  ==================================  ================
+=================================  ==================  ==================  ================
+Figure                             Before              After               Bar
+=================================  ==================  ==================  ================
+Runs passed                        12 of 12            12 of 12
+Core cycles, all runs              565,078             568,234
+Simulation time                    3.4 s               4.6 s               40 s
+Sweeps timed at the ports          175 of 175          176 of 176
+``bench_re_per_panel_cycle``       2.0000              2.0000              at least 1.99
+``bench_result_latency_cycles``    153                 153                 at most 300
+Lines reached                      98.6% (725 of 735)  98.8% (726 of 735)  90%
+Branches reached                   96.6% (338 of 350)  97.7% (342 of 350)  90%
+Mutants, all modules               29 of 30, 1 proved  29 of 30, 1 proved  85% (26 of 30)
+Mutants, control logic             20 of 20, 1 proved  20 of 20, 1 proved  70% (14 of 20)
+=================================  ==================  ==================  ================
 
-The lines and branches left unreached are the same ones as at three
-panels. The generated top is a source file of its own, so the mutant draw
-differs from that of three panels. Two draws fall in it (the flush and
-ranking-done registers of the panels) and both are caught. One mutant
-survives. It sets the group-close flag of lane 1 of panel 1 at reset or
-flush (``bme_lane_combiner``), the same mutant as the last one of section 4,
-and the reasoning given there holds at four panels. All twelve runs were
-also simulated with it in place, and ``desc_ready`` and ``irq`` changed at
-the same edges as without it. It stays listed as a survivor.
+Every sweep was timed at 153 to 158 cycles. The lines and branches left
+unreached are the same ones as at three panels. The generated top is a
+source file of its own, so the mutant draw differs from that of three
+panels. Two draws fall in it (the flush and ranking-done registers of the
+panels) and both are caught. One mutant survives. It sets the group-close
+flag of lane 1 of panel 1 at reset or flush (``bme_lane_combiner``), the
+same mutant as the last one of section 6, and the reasoning given there
+holds at four panels. All twelve runs were also simulated with it in place,
+and ``desc_ready`` and ``irq`` changed at the same edges as without it. It
+stays listed as a survivor.
 
-6. Not tested
+8. Not tested
 =============
 
 The wrap of ``SWEEP_COUNT`` after 65,536 sweeps is not tested, and neither

@@ -304,6 +304,7 @@ class Statistics:
     group_saturations: int = 0
     signal_saturations: int = 0
     interference_saturations: int = 0
+    saturated_parts: set = field(default_factory=set)
 
 
 class AccumulatorStore:
@@ -620,12 +621,14 @@ class BmeModel:
         burst = self.burst
         address = (burst.descriptor.beam << 4) | burst.subband
         energies = []
-        for i_sum, q_sum in burst.sums:
+        for lane, sums in enumerate(burst.sums):
             reduced = []
-            for total in (i_sum, q_sum):
+            for part, total in zip("IQ", sums):
                 value = reduce_group_sum(total)
                 if value != round_group_sum(total):
                     self.statistics.group_saturations += 1
+                    sign = "+" if value > 0 else "-"
+                    self.statistics.saturated_parts.add((lane, part + sign))
                 reduced.append(value)
             energies.append(energy(*reduced))
 

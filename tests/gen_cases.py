@@ -17,6 +17,7 @@ import bme_model as bme  # noqa: E402
 MODE_RANDOM = 0
 MODE_CONSTANT = 1
 MODE_MATCHED = 2
+MODE_TURNED = 3
 SCRAMBLING_ID = 421
 
 
@@ -42,6 +43,19 @@ class Stimulus:
         q = bme.to_signed(x >> 16, 16) >> self.shift
         return bme.pack_lane(i, q)
 
+    # An NZP element carries (a + jb) times the target, which descrambles to
+    # twice the target. The target X + jY is turned by j per lane and per
+    # sequence entry, so every lane meets all four directions.
+    def _turned_lane(self, turns, signs):
+        x = bme.to_signed(self.constant, 16)
+        y = bme.to_signed(self.constant >> 16, 16)
+        for _ in range(turns % 4):
+            x, y = -y, x
+        if signs is None:
+            return bme.pack_lane(x, y)
+        a, b = signs
+        return bme.pack_lane(a * x - b * y, b * x + a * y)
+
     def burst(self, descriptor, comb, state):
         gold = bme.GoldGenerator(state)
         amplitude = bme.to_signed(self.constant, 16)
@@ -52,6 +66,10 @@ class Stimulus:
                 lanes = [self._random_word() for _ in range(self.lanes)]
             elif self.mode == MODE_CONSTANT:
                 lanes = [self.constant] * self.lanes
+            elif self.mode == MODE_TURNED:
+                signs = gold.next_signs() if comb.classify(k) == bme.NZP else None
+                lanes = [self._turned_lane(lane + descriptor.seq_index, signs)
+                         for lane in range(self.lanes)]
             elif comb.classify(k) == bme.NZP:
                 a, b = gold.next_signs()
                 lanes = [bme.pack_lane(a * amplitude, b * amplitude)] * self.lanes
@@ -153,6 +171,21 @@ def g48_saturation():
         constant=0x00007FFF)
 
 
+def group_saturation():
+    return Case(
+        name="group_saturation",
+        purpose=["Groups of 48 at full scale in the turned stimulus, so that over the",
+                 "four bursts every lane saturates I and Q at both ends. Each burst of",
+                 "500 ends in a partial group of 20, which does not saturate. Bursts on",
+                 "entries 1 and 3 give equal sums, and the lower beam is reported first."],
+        comb=bme.CombConfig(nzp_mask=0xFFF, zp_mask=0x000),
+        group=bme.GroupConfig(group_size=48, subband_width=100),
+        entries={index: bme.gold_state(csi_rs_c_init(9, 2 + index)) for index in range(4)},
+        descriptors=sweep([(0, 3), (1, 12), (2, 7), (3, 0)], 500),
+        mode=MODE_TURNED,
+        constant=0x00007FFF)
+
+
 def intf_saturation():
     return Case(
         name="intf_saturation",
@@ -223,6 +256,31 @@ def check_g48_saturation(case, model):
     case.notes.append(f"Signal field updates saturated: {model.statistics.signal_saturations}")
 
 
+def check_group_saturation(case, model):
+    for lane in range(2 * model.panels):
+        parts = {part for index, part in model.statistics.saturated_parts if index == lane}
+        assert parts == {"I+", "I-", "Q+", "Q-"}, (lane, parts)
+
+    # A full group reduces to 131071 or -131072 in one part and 0 in the
+    # other, and the partial group of 20 to 81918 or -81917.
+    full = {"+": 131071 ** 2, "-": 131072 ** 2}
+    partial = {"+": 81918 ** 2, "-": 81917 ** 2}
+    for panel in range(model.panels):
+        expected = {}
+        for descriptor in case.descriptors:
+            signs = ["+" if (2 * panel + pol + descriptor.seq_index) % 4 < 2 else "-"
+                     for pol in (0, 1)]
+            expected[descriptor.beam] = (10 * (sum(full[sign] for sign in signs) >> 4)
+                                         + (sum(partial[sign] for sign in signs) >> 4))
+        slots = model.results[panel]
+        assert {slot.beam: slot.signal for slot in slots} == expected, (panel, slots)
+        assert all(slot.valid and slot.interference == 0 for slot in slots), slots
+        assert [slot.signal for slot in slots] == sorted(expected.values(), reverse=True), slots
+    case.notes.append("Full groups of both lanes add 2147450880 (+ +), 2147467264 (+ -)")
+    case.notes.append("or 2147483648 (- -) to the signal field.")
+    case.notes.append(f"Group sums saturated: {model.statistics.group_saturations}")
+
+
 def check_intf_saturation(case, model):
     assert model.statistics.interference_saturations > 0, "interference field never saturated"
     for panel in range(model.panels):
@@ -243,11 +301,13 @@ def check_ties(case, model):
 CHECKS = {
     "zp_directed": check_zp_directed,
     "g48_saturation": check_g48_saturation,
+    "group_saturation": check_group_saturation,
     "intf_saturation": check_intf_saturation,
     "ties": check_ties,
 }
 
-CASES = [zp_directed, g2_random, g48_saturation, intf_saturation, ties, sweep_random]
+CASES = [zp_directed, g2_random, g48_saturation, group_saturation, intf_saturation, ties,
+         sweep_random]
 
 
 # ---------------------------------------------------------------------------
