@@ -41,6 +41,12 @@ so5 (sign-off of c2)      3        final   +49.7       0          +10.7      n/a
 so6 (record of c2)        3        final   +49.7       0          +10.7      n/a       0      SIGNOFF PASS, record written
 so7 (sign-off of c2)      3        final   +49.7       0          +10.7      n/a       0      SIGNOFF PASS, 29 checks
 so8 (release, c2)         3        final   +49.7       0          +10.7      n/a       0      SIGNOFF PASS, release bars
+t1 (bogra_bme_p4)         4        place   +145.5      0          -13.2      n/a       n/a    no fences, panels mixed
+t2 (bogra_bme_p4)         4        place   -52.1       -251.9     -11.0      n/a       n/a    panel fences
+t3 (bogra_bme_p4)         4        place   +91.7       0          -4.4       n/a       n/a    register file fenced too
+d1 (bogra_bme_p4, clean)  4        place   +93.0       0          -4.4       n/a       n/a    90 reset gates upsized
+d1                        4        cts     +1.1        0          +14.3      n/a       n/a    2,631 hold buffers
+d1                        4        grt     +3.0        0          +15.0      0         n/a    80 more hold buffers
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
