@@ -66,7 +66,7 @@ VIEW_SLACK   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(V
 VIEW_FILES   = $(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef \
                $(VIEWS)/$(LEVEL).lef $(VIEW_SDC) $(VIEW_LIBERTY)
 
-views: final
+views: $(LAST_STAGE)
 	@$(MAKE) --no-print-directory views-only
 
 views-only:

@@ -55,11 +55,15 @@ export BME_RESET_PORTS        = core_rst_n axi_rst_n
 export BME_RESET_SLEW         = 100
 export PRE_DETAIL_PLACE_TCL   = flow/bogra_bme_p4/pre_detail_place.tcl
 
-# Run d1 ended with 55 pins over the 320 ps slew limit after routing, on
-# the long nets from the rankers to the register file in the south strip
-# (worst 370 ps), where the global router's estimate had found ten. Repair
-# of slew and capacitance works 25% inside the limits here. Its setup
-# slack at sign-off was +1.4 ps, so setup repair works to a 10 ps margin.
-export SLEW_MARGIN            = 25
-export CAP_MARGIN             = 25
-export SETUP_SLACK_MARGIN     = 10
+# ---------------------------------------------------------------------------
+# Engineering change
+# ---------------------------------------------------------------------------
+# Run d1 met timing but left 55 pins over the 320 ps slew limit on the
+# routed nets from the rankers to the register file, and run d2, with
+# repair 25% inside the limits in every stage, still left 32 and lost
+# 12 ps of setup. The routed database is repaired instead
+# (flow/bogra_bme_p4/eco.tcl): slew and capacitance to BME_ECO_MARGIN
+# percent inside the limits, and setup to BME_ECO_SETUP_MARGIN ps, since
+# run d1 met setup by 1.4 ps.
+export BME_ECO_MARGIN         = 10
+export BME_ECO_SETUP_MARGIN   = 10

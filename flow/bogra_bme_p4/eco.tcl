@@ -1,0 +1,104 @@
+# ===========================================================================
+# eco.tcl : slew and setup repair on the routed bogra_bme_p4
+# ===========================================================================
+# The long nets from the rankers to the register file are routed on M2 and
+# M3 with more resistance than the global router's estimate, so after
+# routing about 55 of their pins pass the 320 ps slew limit (run d1). No
+# margin in the earlier repairs caught them (run d2). They are repaired
+# here on the routed database with its extracted parasitics: new and
+# resized cells are legalized with every other cell locked, the nets whose
+# pins changed lose their wires and are routed again, and the fill is put
+# back. The final report and GDS are then written again from the result.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_pre_eco.odb 6_pre_eco.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/final_rc.tcl
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_pre_eco.spef
+}
+
+proc eco_report {when} {
+  set slew [sta::max_slew_violation_count]
+  set cap  [sta::max_capacitance_violation_count]
+  utl::report [format "ECO %-6s slew violations %d, capacitance violations %d, setup %.2f ps, hold %.2f ps" \
+    $when $slew $cap [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+eco_report before
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+repair_design -slew_margin $::env(BME_ECO_MARGIN) -cap_margin $::env(BME_ECO_MARGIN)
+repair_timing -setup -setup_margin $::env(BME_ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
+
+# ---------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ---------------------------------------------------------------------------
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report [format "ECO: %d cells new or resized, %d nets routed again" [llength $changed] [dict size $nets]]
+
+global_route -end_incremental
+
+# ---------------------------------------------------------------------------
+# Routing, fill, supplies
+# ---------------------------------------------------------------------------
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+eco_report after
+
+orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
