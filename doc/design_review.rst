@@ -56,8 +56,8 @@ R11    South strip shorter than the            medium    Sequence store in the s
 R12    Squarer count ambiguous                 low       Single squarers, two per lane (12 at        Synthesis cell report by module,
                                                            3 panels)                                   run synth P4 and synth P3
 R13    Burst right after its descriptor        medium    Stream pipeline ahead of the                ``framing``: bursts of 1, 2, 3
-       uses a stale Gold state                             descrambler at least as deep as the store   back to back and a burst in the
-                                                           read and generator load                     cycle after its handshake
+       uses a stale Gold state                             descrambler at least as deep as the         back to back and a burst in the
+                                                           store read and generator load               cycle after its handshake
 R14    ``desc_ready`` accepts a descriptor     medium    ``desc_ready`` is a register AND            ``resets``: descriptor and AXI
        in the first cycle of reset                         ``core_rst_n``; AXI readies likewise        requests in the first cycle of
                                                                                                        each reset
@@ -85,4 +85,37 @@ S3     A reset of one AXI cycle lets the       medium    Minimum lengths of four
 S4     An acknowledge in the cycle of a new    medium    The acknowledge frees the held set          ``results``: acknowledge timed
        completion has two readings                         first: the new set is loaded, ``DONE``      onto the completion cycle
                                                            stays set, ``OVERRUN`` stays clear
+=====  ======================================  ========  ==========================================  ==================================
+
+3. Four-panel derivative
+========================
+
+The derivative ``bogra_bme_p4`` brings the risks below on its larger die.
+Each has a run that measured it, and the figures are those of the final
+layout unless the row says otherwise.
+
+=====  ======================================  ========  ==========================================  ==================================
+No.    Risk                                    Severity  Fix                                         Covered by
+=====  ======================================  ========  ==========================================  ==================================
+D1     Panels intermix in placement, so read   medium    One stripe per panel, macros at its east    Placement trials t1 to t3 and run
+       data and lanes cross other panels                   end; panel fences in global placement,      d1, pictures in the floorplan
+                                                           released before legalization                record; floorplan check in CI
+D2     Clocks enter at the south-west corner   high      Tree of bogra_bme (SLVT, M5 estimate,       Own clock check, run d1: 324.5 ps
+       of a die 14% taller, so insertion may               macro pins on the register tree), AXI       and 52.6 ps at SS
+       pass 350 ps                                         tree balanced by a delay chain
+D3     Reset paths cross the die through       high      ``core_rst_n`` pin in the middle of the     Run d1 at global route: +140.0 ps
+       weak gates (bogra_bme's worst class)                west edge; gates in both resets' fan-out    into the slot entries, sizing hook
+                                                           over 100 ps of slew at SS made stronger     90 gates; sign-off sp1: +156.7 ps
+D4     Hold margin taken from another level    medium    Parts measured on this level: routing       Run d1: 7.2 + 0 + 6 = 13.2 ps
+                                                           7.2 ps, flow to sign-off 0 ps; the flat-    inside 15 ps; sign-off sp1:
+                                                           top 6 ps stated as an assumption            +7.8 ps at FF
+D5     Eight 1R1W macros at 2.5 mW and the     medium    Grid of bogra_bme (M8 and M9 mesh at        Sign-off IR check, run d1: 0.93%
+       store at 1.2 mW drop the rails                      10.8 um, M5 straps over the macros)         VDD, 0.91% VSS (sp1)
+D6     Power of the larger block unknown       low       Reported from the workload's activity       Sign-off power, run d1: 86.7 mW,
+                                                                                                       macros 68.1 mW (sp1)
+D7     Long ranker-to-register-file nets       medium    Repair of slew, capacitance and setup on    Run d1: 55 pins over 320 ps (sp1);
+       break the slew limit once routed                    the routed database (``make eco``), as      run d2 with margins in every
+                                                           margins in every stage (run d2) did not     stage: 32 pins, setup -11.1 ps;
+                                                           serve                                       the repair stage is not yet
+                                                                                                       signed off (open)
 =====  ======================================  ========  ==========================================  ==================================

@@ -172,3 +172,58 @@ so the macro uses 61% of that budget on VDD, with the workload's 66.6 mW
 (52.1 mW of it in the macros, an estimate from their Liberty power and the
 specification's figures). The supply was taken as ideal at every M9 pin
 shape. Any drop in the chip's own grid comes on top.
+
+8. Four-panel derivative
+========================
+
+The derivative ``bogra_bme_p4`` is to be delivered the same way,
+with ``make views LEVEL=bogra_bme_p4`` writing the same set of files into
+``build/views/bogra_bme_p4/``. Its ports differ only in the width of
+``re_tdata`` (256 bits), its clocks, resets, test mode, port budgets and
+feed-through arcs are those of sections 2 to 6, and it holds eight
+``fakeregfile_128x64`` banks and the sequence store. It is not signed off
+yet: its run d1 misses the slew limit on 55 pins (sign-off run sp1). The
+figures of run d1 are listed below as a preview.
+
+==================================  ==================  ==================
+Figure (run d1)                     SS                  FF
+==================================  ==================  ==================
+``core_clk`` insertion, min         271.9 ps            173.2 ps
+``core_clk`` insertion, mean        295.1 ps            187.2 ps
+``core_clk`` insertion, max         324.5 ps            214.2 ps
+``axi_clk`` insertion, mean         324.4 ps            186.4 ps
+Worst hold slack                    +36.8 ps            +7.8 ps
+==================================  ==================  ==================
+
+``core_rst_n`` enters on the west edge, in the band of the framing and
+descriptor pins on the border of panels 1 and 2, and not at the south-west
+corner. The stream pins of panel p lie on the west edge in its stripe,
+panel 0 at the north. The pins are listed below from the final layout
+(script ``pin_map.tcl``).
+
+========================  =====  ==========  ======  ==================
+Ports                      Pins  Edge        Layer   Span (um)
+========================  =====  ==========  ======  ==================
+re_tdata[0:63]               64  west        M4      151.26 to 196.19
+re_tdata[64:127]             64  west        M4      119.87 to 151.16
+core_rst_n                    1  west        M4      113.82 to 113.82
+desc_data[31:0]              32  west        M4      97.88 to 113.72
+re_tvalid, re_tlast           2  west        M4      100.38 to 100.48
+desc_valid, desc_ready        2  west        M4      100.19 to 100.28
+re_tdata[128:191]            64  west        M4      75.52 to 97.79
+re_tdata[192:255]            64  west        M4      33.08 to 60.44
+core_clk, axi_clk             2  south       M5      3.32 to 7.84
+axi_rst_n                     1  south       M5      7.93 to 7.93
+scan_in[7:0]                  8  south       M5      8.03 to 66.11
+scan_out[7:0]                 8  south       M5      12.25 to 66.20
+scan_en                       1  south       M5      65.63 to 65.63
+s_axil_*                    106  south       M5      66.30 to 118.14
+irq                           1  south       M5      75.13 to 75.13
+VDD, VSS                      2  M9 straps   M9      whole die
+========================  =====  ==========  ======  ==================
+
+The hold margin is the same 15 ps. On this level routing took 7.2 ps of
+it and sign-off read the same hold as the flow (run d1), so with the
+assumed 6 ps for flat timing at a chip top 1.8 ps of the margin is left.
+The static IR drop is 0.93% (6.5 mV) on VDD and 0.91% on VSS (run sp1)
+with the workload's 86.7 mW, 68.1 mW of it in the macros.

@@ -14,7 +14,8 @@ signal energy of the non-zero-power (NZP) elements and the interference
 energy of the zero-power (ZP) elements. After the last repetition it sums
 the subbands of each beam and reports each panel's four best beams. It is
 one flat hard macro in ASAP7 at 1.0 GHz, with three panels, about 58,000
-cells and seven SRAM macros. What is seen at the ports and registers is given in the
+cells and seven SRAM macros. A four-panel derivative with nine macros is
+described in section 10. What is seen at the ports and registers is given in the
 interface specification. This document gives the architecture, the unit
 interfaces, the floorplan and the clocking.
 
@@ -490,4 +491,72 @@ Vt mix                            SLVT at most 25% of cells                     
 Static IR drop                    3% per rail                                     1.83% (so7)
 Throughput                        two subcarriers per panel per cycle             2.0000 (bench workload)
 Result latency                    at most 300 cycles                              153 to 158 cycles (bench)
+================================  ==============================================  ==================================
+
+10. Four-panel derivative
+=========================
+
+The level ``bogra_bme_p4`` is the design at ``PANELS`` = 4: eight lanes, a
+256-bit stream, eight accumulator macros and the sequence store. Its top
+is the same RTL under its own module name, and its ports, registers,
+clocks, modes and port budgets are those of the three-panel level, with
+the panel count 4 in the ``ID`` register. The interface specification
+applies unchanged.
+
+10.1 Outline and regions
+------------------------
+
+The outline is 132.48 x 198.72 um (26,326 um2), west edge long, sized for
+53% at the start of placement. The core is 128.142 x 194.4 um (2,373
+sites across). The floorplan check measured 52.5% at the start (run d1).
+The regions are listed below, panel 0 at the north.
+
+===================  ==========================================  ==============================================
+Region               Place                                       Contents
+===================  ==========================================  ==============================================
+Panel stripes        45.36 um each, y 15.12 to 196.56            The panel's stream pins on the west edge, its
+                                                                 front end, ranker and accumulator pair
+Accumulator pair     Centred in the stripe, bank 1 at x 121.93   Two ``fakeregfile_128x64``, bank 0 MY and bank
+                     (flush east), bank 0 at x 85.54             1 R0, pins facing the 28.04 um channel
+South strip          y 2.16 to 15.12                             Register file beside the AXI pins
+Sequence store       x 20.14, y 95.04, on the border of panels   ``fakeram7_128x64``, R0, pins facing west
+                     1 and 2
+Control band         West edge, 8 um each side of that border    ``re_tvalid``, ``re_tlast``, descriptor ports,
+                                                                 ``desc_ready``, ``core_rst_n``
+===================  ==========================================  ==============================================
+
+During both global placements each panel's cells are fenced into their
+stripe and the register file into the south strip, with a 2.7 um band on
+each stripe border and an 8 um column on the west edge left free for the
+stream input registers and the sequencer. The fences are removed before
+legalization, so repair and clock buffers are placed freely. The clocks,
+``axi_rst_n``, scan and AXI pins stay on the south edge as in section 7.3.
+The power grid is that of section 7.4.
+
+10.2 Flow differences
+---------------------
+
+The derivative's flow sizes every gate in both resets' fan-out whose slew
+at SS exceeds 100 ps up to the next drive strength before legalization,
+and ends with a repair of slew, capacitance and setup on the routed
+database (``make eco``). The clock trees, scan insertion and reorder, reset
+feed-throughs and the 15 ps hold margin are those of the three-panel
+level.
+
+10.3 Budgets
+------------
+
+The measured figures of the derivative are listed below (run d1 and its
+sign-off run sp1, before the repair on the routed database).
+
+================================  ==============================================  ==================================
+Item                              Budget                                          Measured (run)
+================================  ==============================================  ==================================
+Accumulator loop                  W to W in 1,000 ps less 30 ps uncertainty and   +174.4 ps over 256 endpoints (d1)
+                                  5% derate
+Reset input                       150 ps (core), 300 ps (AXI) outside             +156.7 ps into the register file (sp1)
+Hold margin                       15 ps in repair, over 8 ps uncertainty          +7.8 ps at FF (sp1)
+Clock insertion and skew          350 ps and 80 ps at SS                          324.5 ps and 52.6 ps (d1)
+Vt mix                            SLVT at most 25% of cells                       2.48% (d1)
+Static IR drop                    3% per rail                                     0.93% (sp1)
 ================================  ==============================================  ==================================

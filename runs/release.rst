@@ -85,3 +85,18 @@ views only, so macro paths and macro power are estimates. Three mutants
 survive and are argued unobservable in the verification plan, and the wrap
 of ``SWEEP_COUNT`` is not simulated. Standard cells are not fenced into the
 panel stripes.
+
+5. Four-panel derivative
+========================
+
+Release 1.1, which is to add the level ``bogra_bme_p4``, is not made, as
+that level is not signed off yet (runs/bogra_bme_p4/closure.rst). Its run
+d1 and sign-off run sp1 serve as the trial of its views: ``make
+views-only LEVEL=bogra_bme_p4`` on them wrote the same set of files as for
+release 1.0 and passed its LEF, Liberty and SDC checks (``views: PASS``,
+the SDC slack within 0.04 ps of sign-off in every mode and corner).
+
+Release 1.0 stays as released. The stage digests of ``bogra_bme`` are
+unchanged, and sign-off run so9 (``make signoff`` in a fresh clone at
+commit 1e903b7 with run c2's build folder, every stage up to date) passed
+the own checks and ended with ``SIGNOFF PASS bogra_bme: 29 passed``.

@@ -47,14 +47,24 @@ t3 (bogra_bme_p4)         4        place   +91.7       0          -4.4       n/a
 d1 (bogra_bme_p4, clean)  4        place   +93.0       0          -4.4       n/a       n/a    90 reset gates upsized
 d1                        4        cts     +1.1        0          +14.3      n/a       n/a    2,631 hold buffers
 d1                        4        grt     +3.0        0          +15.0      0         n/a    80 more hold buffers
+d1                        4        final   +1.4        0          +7.8       0         0      81,376 cells, 11,130 um2
+sp1 (sign-off of d1)      4        final   +1.4        0          +7.8       n/a       0      fail: 55 slew pins, record
+so9 (sign-off of c2)      3        final   +49.7       0          +10.7      n/a       0      SIGNOFF PASS, at 1e903b7
+d2 (bogra_bme_p4, clean)  4        cts     +90.0       0          +11.9      n/a       n/a    2,502 hold buffers
+d2                        4        grt     +24.1       0          not read   0         n/a    70 more hold buffers
+d2                        4        final   -11.1       -26.5      +4.3       0         0      32 slew pins, not signed off
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
-route_pd.rst, route_r2.rst, signoff.rst and closure.rst. Runs c1 and c2
-ran ``make signoff`` from a fresh clone with an empty build folder; two
+route_pd.rst, route_r2.rst, signoff.rst and closure.rst, and for
+``bogra_bme_p4`` (runs t1 to t3, d1 and d2) floorplan.rst and closure.rst
+in runs/bogra_bme_p4. Runs c1 and c2
+ran ``make signoff`` from a fresh clone with an empty build folder, and
+runs d1 and d2 ``make final LEVEL=bogra_bme_p4``; two
 further clones were stopped during placement, once c1's sign-off had shown
 a fault in the new placement hook and once to raise the hold margin, and
 decided nothing.
 
 Release 1.0 is commit c570a61, with the layout of run c2 and sign-off runs
-so7 and so8 (release.rst).
+so7 and so8 (release.rst). The four-panel level is not released, as no
+run of it has passed sign-off yet.

@@ -10,7 +10,8 @@ Run record: floorplan and placement of bogra_bme_p4
 ===============================
 
 The four-panel level is placed on the outline of the four-panel placement
-trial, 132.48 x 198.72 um with a 2.16 um margin (core 128.16 x 194.4 um).
+trial, 132.48 x 198.72 um with a 2.16 um margin (core 128.142 x 194.4 um,
+2,373 sites across).
 The floorplan follows each panel's data flow from west to east. Panel p
 owns a stripe of 45.36 um from the north core edge (panel 0 on top), with
 its 64 stream pins on the west edge inside the stripe. Its front end (comb
@@ -42,7 +43,10 @@ Three placements were judged from the pictures (cells coloured by panel,
 ``scripts/layout_picture.tcl``) and from timing at SS with ideal clocks and
 placement parasitics, before any clock tree. The pictures are committed
 beside this record. All three used the same synthesis (74,823 cells, nine
-macros).
+macros) and a core east edge of 130.32 um, which the flow trimmed to
+130.302 um (whole sites). Run d1 then placed t3's settings with the edge
+set to 130.302 um and sizing of the reset fan-out (section 3), from a
+fresh clone (picture ``place_d1.png``).
 
 =====  =========================================  ======================  ============  ============  ===============
 Trial  Placement                                  Picture                 core_clk      axi_clk       Hold at FF
@@ -51,6 +55,7 @@ Trial  Placement                                  Picture                 core_c
 t1     Stock global placement                     place_t1_gp.png         +145.5        +259.1        -13.2 (store)
 t2     Panel fences in both global placements     place_t2.png            -10.2         -52.1         -11.0 (store)
 t3     t2 with the register file fenced south     place_t3.png            +91.7         +121.6        -4.4 (macro)
+d1     t3 with reset sizing, clean checkout       place_d1.png            +93.0         +134.4        -4.4 (macro)
 =====  =========================================  ======================  ============  ============  ===============
 
 The table gives the worst slack of each clock group. Hold before repair is
@@ -104,6 +109,7 @@ gives every gate whose output slew at SS exceeds 100 ps the next drive
 strength of its own function. On the placement of t2 it found 4,127 gates
 in the two resets' fan-out, made 116 of them stronger and left 13 that
 already had their largest allowed size (OA21x2, OAI21x1, OAI22x1). The
-gates over 100 ps in the fan-out of ``core_rst_n`` fell from 125 to 22, and its paths into the
-register file went from -52.1 to +170.2 ps. bogra_bme keeps its released
+gates over 100 ps in the fan-out of ``core_rst_n`` fell from 125 to 22,
+and its paths into the register file went from -52.1 to +170.2 ps. In run
+d1 the hook made 90 of 4,115 gates stronger. bogra_bme keeps its released
 flow, which does not run the hook.

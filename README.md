@@ -2,108 +2,157 @@
 
 Bogra-BME is the CSI-RS beam refinement measurement engine of a 5G mmWave
 handset modem, built as one flat ASAP7 hard macro at 1.0 GHz. It takes the
-receive lanes of a beam sweep after the FFT (two polarizations for each of
-three antenna panels, 16-bit I/Q), descrambles and coherently combines the
+receive lanes of a beam sweep after the FFT (two polarizations for each
+antenna panel, 16-bit I/Q), descrambles and coherently combines the
 non-zero-power CSI-RS elements, measures the energy of the zero-power ones,
 accumulates both per panel, beam and subband in SRAM, and reports each
 panel's four best receive beams over AXI4-Lite.
 
-![Final layout of run c2](runs/layout.png)
+The design is built at two levels from the same RTL, listed below.
 
-The picture shows the final layout of run c2 with the supply grid and the
-routing hidden (`make picture`): the six accumulator macros in two columns
-named by panel (P) and bank (B), the sequence store, the standard cells
-coloured by panel and the pins on the west and south edges.
+| Level | Panels | Stream | Macros | Outline | Release |
+|---|---|---|---|---|---|
+| `bogra_bme` | 3 | 192 bits, six lanes | six register files, sequence store | 116.64 x 174.96 um | 1.0 |
+| `bogra_bme_p4` | 4 | 256 bits, eight lanes | eight register files, sequence store | 132.48 x 198.72 um | not yet released |
 
-## Release
+`bogra_bme_p4` is the top of `bogra_bme` at `PANELS` = 4 under its own
+name (rtl/p4/bogra_bme_p4.v, written by scripts/gen_p4_top.sh), with its
+own floorplan, flow settings (flow/bogra_bme_p4) and work folder. Both
+levels keep the same port names, clocks, modes and port budgets.
 
-Release 1.0 is commit c570a61. Its layout is that of run c2, and the
-sign-off command passed on it both in `make signoff` (run so7, SIGNOFF PASS,
-29 checks passed) and with its release bars (`signoff run
-signoff/bogra_bme.toml --release`, run so8, SIGNOFF PASS, nothing open).
+![Final layout of run d1, bogra_bme_p4](runs/bogra_bme_p4/layout.png)
+
+The picture shows the final layout of `bogra_bme_p4` (run d1) with the
+supply grid and the routing hidden (scripts/layout_picture.tcl):
+each panel's cells in its own stripe, its two accumulator macros at the
+stripe's east end, the sequence store on the border of panels 1 and 2, and
+the shared logic in grey. The layout of `bogra_bme` (run c2) is in
+runs/layout.png.
+
+## Releases
+
+Release 1.0 is commit c570a61, the level `bogra_bme`. Its layout is that of
+run c2, and the sign-off command passed on it both in `make signoff` (run
+so7, SIGNOFF PASS, 29 checks passed) and with its release bars (`signoff
+run signoff/bogra_bme.toml --release`, run so8, SIGNOFF PASS, nothing open).
 The release record is runs/release.rst.
+
+Release 1.1, which is to add `bogra_bme_p4`, is not made: the derivative
+is not signed off yet (see Status). Release 1.0 is unchanged: `make
+signoff` still finds every stage of it up to date and passes (run so9, at
+commit 1e903b7).
 
 ## Targets and results
 
-The targets are the specification's. The figures come from run c2, the
-layout that `make signoff` built from a clean checkout at commit 8875e07,
-and from its sign-off runs (so7 with `make signoff`, so8 with `--release`).
-runs/ holds the run table and the records (runs/closure.rst for this
-closure). Bench figures are those of the testbench in the same runs.
+The targets are the specification's, from the locked limits of each level.
+The figures of `bogra_bme` come from run c2 and its sign-off runs so7 and
+so8, those of `bogra_bme_p4` from run d1 and its sign-off run sp1, which
+failed on slew. runs/ holds
+the run table and the records (runs/closure.rst for `bogra_bme`,
+runs/bogra_bme_p4/ for the derivative).
 
-| Target | Limit | Result | Run |
+| Target | Limit | `bogra_bme` (run) | `bogra_bme_p4` (run) |
 |---|---|---|---|
-| Setup at SS, 5% OCV | slack at least 0 | +49.7 ps (func), +1,821 ps (shift) | so7 |
-| Hold at SS, TT and FF | slack at least 0 | +10.7 ps (worst, FF) | so7 |
-| Core clock insertion, skew at SS | at most 350 ps, 80 ps | 284.3 ps, 28.6 ps (macro pins included) | c2, own clock check |
-| Throughput | at least 1.99 subcarriers per panel per cycle | 2.0000 | bench `+test=workload` |
-| Result latency | at most 300 cycles | 153 cycles (workload), 153 to 158 by the last burst's end | bench, every sweep |
-| Cells | about 50,000 planned, 100,000 ceiling | 57,790 after synthesis, 62,351 placed | so7 |
-| Outline | 1.5:1, west edge long, about 53% at the start | 116.64 x 174.96 um (20,407 um2), 52.9% at the start, 55.6% final | c2, own utilization check |
-| Static IR drop | at most 3% per rail | 1.83% (12.8 mV, VDD), 0.85% (VSS) | so7 |
-| SLVT share | at most 25% of cells | 2.65% | c2, own Vt check |
-| Routing | M2 to M7 signals, M8 and M9 power | met, 0 router violations | so7 |
-| DRC, LVS | no error beyond a stock block's | pass | so7 |
-| Hold buffers | none set | 2,053 (3.3% of cells; run r2 had 5,649) | c2, `make report-hold` |
+| Setup at SS, 5% OCV | slack at least 0 | +49.7 ps func, +1,821 ps shift (so7) | +1.4 ps func, +1,844.5 ps shift (sp1) |
+| Hold at SS, TT and FF | slack at least 0 | +10.7 ps, FF (so7) | +7.8 ps, FF (sp1) |
+| Core clock insertion, skew at SS | at most 350 ps, 80 ps | 284.3 ps, 28.6 ps (c2, own clock check) | 324.5 ps, 52.6 ps (d1, own clock check) |
+| Throughput | at least 1.99 subcarriers per panel per cycle | 2.0000 (bench workload) | 2.0000 (bench workload) |
+| Result latency | at most 300 cycles | 153 cycles, 153 to 158 by the last burst's end (bench) | 153 cycles, 153 to 158 (bench) |
+| Cells | ceiling 100,000 and 150,000 | 57,790 after synthesis, 62,351 placed (so7) | 74,814 after synthesis, 81,376 placed (sp1) |
+| Outline | at most 20,408 and 26,327 um2, 1.5:1, about 53% at the start | 20,407 um2, 52.9% at the start, 55.6% final (c2) | 26,326 um2, 52.5% at the start, 55.6% final (d1) |
+| Static IR drop | at most 3% per rail | 1.83% VDD, 0.85% VSS (so7) | 0.93% VDD, 0.91% VSS (sp1) |
+| SLVT share | at most 25% of cells | 2.65% (c2, own Vt check) | 2.48% (d1, own Vt check) |
+| Routing | M2 to M7 signals, M8 and M9 power | met, 0 router violations (so7) | met, 0 router violations (sp1) |
+| DRC, LVS | no error beyond a stock block's | pass (so7) | pass (sp1) |
+| Power, workload | reported | 66.6 mW, macros 52.1 mW (so7) | 86.7 mW, macros 68.1 mW (sp1) |
+| Max slew at SS | at most 320 ps (Liberty) | met (so7) | 55 pins over, worst 370 ps: **fail** (sp1) |
+| Hold buffers | none set | 2,053, 3.3% of cells (c2) | 2,711, 3.3% of cells (d1) |
 
 ## Results of the statement of work
 
 * The directed zero-power sweep (bench `+test=zp_directed`) is bit-exact
-  against the reference model on the RTL and on the final netlist of run c2
-  (the sign-off command's bench and gate-level checks, run so7), at commit
-  c570a61.
-* The accumulator-loop report, runs/accumulator_loop.txt, lists every one
-  of the 192 loop endpoints of run c2 at SS with 5% OCV; the worst slack is
-  +276.5 ps and none is negative (`make loop-report`, commit c570a61).
+  against the reference model on the RTL and on the final netlist at both
+  levels: run c2 in sign-off so7 (commit c570a61) and so9 (commit 1e903b7),
+  and run d1 in sign-off sp1 (the sign-off command's bench and gate-level
+  checks, commit 1e903b7).
+* The accumulator-loop report lists every loop endpoint at SS with 5% OCV,
+  none negative: runs/accumulator_loop.txt for `bogra_bme` (192 endpoints,
+  worst +276.5 ps, run c2, `make loop-report`) and
+  runs/bogra_bme_p4/accumulator_loop.txt for `bogra_bme_p4` (256 endpoints
+  of eight macros, worst +174.4 ps, run d1).
 
 ## Status
 
-The design is signed off. `make signoff` from a clean checkout rebuilt
-synthesis to GDS (run c2, about 55 minutes at 8 threads), passed the own
-checks (clock tree, scan shift through all eight chains of 1,035 flops,
-four-state reset simulation, Vt mix, utilization, accumulator loop) and
-ended with `SIGNOFF PASS bogra_bme: 29 passed` (run so7). Nothing stands in
-signoff/pending. `make views` ran whole on the same database and passed its
-LEF, Liberty and SDC checks (runs/release.rst).
+`bogra_bme` is signed off. `bogra_bme_p4` is not. Its first full run from
+a fresh clone, d1 (`make final LEVEL=bogra_bme_p4`, then `make signoff
+LEVEL=bogra_bme_p4` in the same clone, run sp1), passed the own checks
+(clock tree, scan shift through all eight chains, four-state reset
+simulation, Vt mix, utilization, accumulator loop) and 27 sign-off checks,
+among them every timing, DRC, LVS and IR check, and failed two: slew (55
+pins over 320 ps on the routed nets from the rankers to the register file)
+and the record (no row for the level yet). Run d2, with repair margins in
+every stage, left 32 slew violations and missed setup by 11.1 ps. The last
+violations now go to a repair stage on the routed database (`make eco
+LEVEL=bogra_bme_p4`), which has not yet finished a sign-off run. Both
+failures stand in signoff/pending. runs/bogra_bme_p4/closure.rst records
+the runs, and runs/bogra_bme_p4/floorplan.rst the floorplan and placement
+trials.
+
+`bogra_bme` was not rebuilt. No input of its flow stages changed (the stage
+digests of the Makefile are equal for every stage), and a fresh clone at
+commit 1e903b7 with run c2's build folder found every stage up to date,
+passed the own checks and ended with `SIGNOFF PASS bogra_bme: 29 passed`
+(run so9). The shared files that changed for the derivative are the
+Makefile (levels), the own-check scripts (level by name, outputs of
+`bogra_bme` byte-identical), the testbench and model (bench defines and two
+new checks, both levels), and comments of flow/config.mk.
 
 The memory macros have typical timing views only, so every path that
 touches them is an estimate, and so is the power and IR drop of the
-macros. The placer does not fence standard cells into the panel stripes of
-the floorplan, and most of panel 2's front end lies in the south strip
-(see the picture). Three mutants survive the bench and are argued
-unobservable at the ports in doc/verification.rst. The wrap of
-`SWEEP_COUNT` after 65,536 sweeps is not simulated (about 10 million
-cycles).
+macros. The 6 ps of hold loss in flat timing at a chip top, inside the
+15 ps hold margin of both levels, is an assumption taken from the sign-off
+command's notes on ASAP7 blocks; there is no top to measure it on. In
+`bogra_bme` the standard cells are not fenced, and most of panel 2's front
+end lies in the south strip (runs/layout.png); the derivative fences each
+panel into its stripe during global placement. Three mutants survive the
+bench at three panels and one at four; each is argued unobservable at the
+ports in doc/verification.rst. The wrap of `SWEEP_COUNT` after 65,536
+sweeps is not simulated (about 10 million cycles).
 
-Flat timing across a hierarchy does not apply: the block is one flat level.
+Flat timing across a hierarchy does not apply: each level is one flat
+block.
 
 RTL freeze: the RTL was frozen at commit a45e1d4, which set `PANELS` to 3.
+The derivative's top is generated from it unchanged.
 
 ## Hand-off views
 
-`make views` writes the views from the final database and the sign-off
-run into build/views/bogra_bme/: GDS, the final netlist with its scan
-chains, SPEF, the LEF abstract, Liberty at SS, TT and FF (one session a
-corner, without input driving cells), stand-alone SDC for each mode and
-corner, and the sign-off reports. It then checks the LEF against the GDS,
-the reset feed-through arcs in every Liberty, and the SDC's worst slack
-against the sign-off run's. doc/integration.rst describes them.
+`make views` (and `make views LEVEL=bogra_bme_p4`) writes the views from the
+final database and the sign-off run into build/views/LEVEL/: GDS, the final
+netlist with its scan chains, SPEF, the LEF abstract, Liberty at SS, TT and
+FF (one session a corner, without input driving cells), stand-alone SDC
+for each mode and corner, and the sign-off reports. It then checks the LEF
+against the GDS, the reset feed-through arcs in every Liberty, and the
+SDC's worst slack against the sign-off run's. doc/integration.rst
+describes them, and runs/release.rst records release 1.0's views and the
+trial of the derivative's on run d1.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| rtl/ | Verilog RTL, one module per file |
+| rtl/ | Verilog RTL, one module per file; rtl/p4 the derivative's generated top |
 | macros/ | Simulation models of the kit's memory macros |
-| tb/ | Self-checking top-level testbench |
+| tb/ | Self-checking top-level testbench, both levels |
 | model/ | Bit-exact reference model (Python) |
-| tests/ | Model self-test, case generator, generated cases (tests/cases) |
+| tests/ | Model self-test, case generator, generated cases (tests/cases, tests/cases/p4) |
 | constraints/ | SDC of the `func` and `shift` modes |
-| flow/ | OpenROAD-flow-scripts settings and Tcl hooks |
+| flow/ | OpenROAD-flow-scripts settings and Tcl hooks; flow/bogra_bme_p4 the derivative's |
 | scripts/ | Own checks, views, reports and the CI script |
-| signoff/ | Sign-off configuration, locked limits |
+| signoff/ | Sign-off configurations, locked limits |
+| designs/ | Design description of the derivative |
 | doc/ | Specification, interface, integration notes, verification, design review |
-| runs/ | Run table, run records, layout picture, sign-off record |
+| runs/ | Run table, run records, layout pictures, sign-off record |
 
 ## Tools
 
@@ -113,18 +162,23 @@ KLayout (with its Python module) and Python 3.
 
 ## Commands
 
-`make signoff` rebuilds the layout from a clean checkout (synthesis to GDS,
-about an hour at 8 threads), runs the own checks and then the sign-off
-command. The test command, which CI runs, is:
+`make signoff` rebuilds `bogra_bme` from a clean checkout (synthesis to
+GDS, about an hour at 8 threads), runs the own checks and then the
+sign-off command. `make signoff LEVEL=bogra_bme_p4` does the same for the
+derivative (about 90 minutes to GDS at 8 threads, then the repair stage).
+The test command, which
+CI runs, is:
 
     make ci
 
-It runs the model self-test, the case-file check, the sign-off tool's lock,
-design, bench, coverage and mutant checks, the flow through placement, the
-floorplan check and the sign-off tool's early run on the placed database,
-and ends with a line `ci: N passed, N failed`.
+It runs the model self-test, the case-file check, the generated-top check,
+the sign-off tool's lock, design, bench, coverage and mutant checks of
+both levels, the flow through placement of both levels, the floorplan
+checks and the sign-off tool's early runs on the placed databases, and
+ends with a line `ci: N passed, N failed`.
 
 Stages of the flow are `make synth`, `make floorplan`, `make place`,
-`make cts`, `make route` and `make final`. Each reruns when the content of
-its inputs changes. `make views`, `make picture`, `make loop-report` and
-`make report-hold` work on the final database.
+`make cts`, `make route` and `make final`, each with `LEVEL=`. Each reruns
+when the content of its inputs changes. `make views`, `make picture`,
+`make loop-report` and `make report-hold` work on the final database
+(`PICTURE_STAGE=3_place` draws the placed one).
