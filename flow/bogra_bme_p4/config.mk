@@ -67,3 +67,8 @@ export PRE_DETAIL_PLACE_TCL   = flow/bogra_bme_p4/pre_detail_place.tcl
 # run d1 met setup by 1.4 ps.
 export BME_ECO_MARGIN         = 10
 export BME_ECO_SETUP_MARGIN   = 10
+
+# The router stopped on a pin next to a new cell that it could not reach
+# through the old wires (DRT-1231), so every net of the cells within this
+# many um of a changed cell is routed again.
+export BME_ECO_REACH          = 3

@@ -72,8 +72,37 @@ foreach inst $locked {
 }
 check_placement
 
-set nets {}
+# The router finds no access to some pins next to the new cells while
+# their old wires stay (DRT-1231), so the nets of every cell within
+# BME_ECO_REACH um of a changed cell are routed again too.
+set reach [ord::microns_to_dbu $::env(BME_ECO_REACH)]
+set boxes {}
 foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set touched $changed
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  foreach near $boxes {
+    lassign $near nx1 ny1 nx2 ny2
+    if {$x1 < $nx2 && $nx1 < $x2 && $y1 < $ny2 && $ny1 < $y2} {
+      lappend touched $inst
+      break
+    }
+  }
+}
+
+set nets {}
+foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -87,7 +116,8 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::report [format "ECO: %d cells new or resized, %d nets routed again" [llength $changed] [dict size $nets]]
+utl::report [format "ECO: %d cells new or resized, %d cells near them, %d nets routed again" \
+  [llength $changed] [expr {[llength $touched] - [llength $changed]}] [dict size $nets]]
 
 global_route -end_incremental
 
