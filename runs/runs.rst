@@ -53,6 +53,8 @@ so9 (sign-off of c2)      3        final   +49.7       0          +10.7      n/a
 d2 (bogra_bme_p4, clean)  4        cts     +90.0       0          +11.9      n/a       n/a    2,502 hold buffers
 d2                        4        grt     +24.1       0          not read   0         n/a    70 more hold buffers
 d2                        4        final   -11.1       -26.5      +4.3       0         0      32 slew pins, not signed off
+e1 (repair of d1)         4        eco     n/a         n/a        n/a        n/a       n/a    stopped, DRT-1231
+e2 (repair of d1)         4        eco     n/a         n/a        n/a        n/a       n/a    stopped, DRT-1231
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,

@@ -68,7 +68,9 @@ export PRE_DETAIL_PLACE_TCL   = flow/bogra_bme_p4/pre_detail_place.tcl
 export BME_ECO_MARGIN         = 10
 export BME_ECO_SETUP_MARGIN   = 10
 
-# The router stopped on a pin next to a new cell that it could not reach
-# through the old wires (DRT-1231), so every net of the cells within this
-# many um of a changed cell is routed again.
-export BME_ECO_REACH          = 3
+# The router stopped on a pin that it could not reach through the old
+# wires (DRT-1231), next to a new cell with the nets of the cells within
+# 3 um of the changed ones routed again, and farther away on the next try.
+# Every net is now routed again from the kept guides: the reach covers the
+# die.
+export BME_ECO_REACH          = 1000

@@ -78,11 +78,29 @@ writes the final report, SPEF, netlist and GDS again. Signing off depends
 on it for this level.
 
 Removing run d2's settings from the flow settings left a blank line in
-their place, which the stage digests count, so the clone of run d1 built
-placement to GDS again at commit 43c233a (run d1r) before the repair
-stage. At the time of this record that run had not finished, and the
-repair stage had no sign-off run. signoff/pending lists the slew failure
-and the record.
+their place, which the stage digests count, so the clone of run d1 began
+to build placement to GDS again at commit 43c233a. That rebuild was stopped
+during detailed routing, since the machine's memory could not hold it and
+the repair together. The repair was run instead on a copy of run d1's
+final layout in a work folder of its own, with the script of the stage, as
+the runs below.
+
+=====  ===================================  ================================================
+Run    Nets routed again                    Result
+=====  ===================================  ================================================
+e1     225, those of the 132 new and        The router stopped after 6 minutes (DRT-1231,
+       resized cells                        no access point for an SI pin of a ranker flop
+                                            beside a new cell)
+e2     14,075, those of every cell within   The router stopped in its second pass after
+       3 um of a changed cell               30 minutes (DRT-1231 on an SE pin of panel 0's
+                                            ranker)
+e3     Every net, from the kept guides      Not finished at the time of this record
+=====  ===================================  ================================================
+
+Before routing, both runs found the same repair: 89 nets over the margined
+slew limit, fixed with 109 buffers and 22 resized cells, and one cell of a
+setup path swapped to SLVT. No repaired layout has been signed off, and
+signoff/pending lists the slew failure and the record.
 
 4. Clock trees
 ==============

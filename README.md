@@ -93,7 +93,10 @@ pins over 320 ps on the routed nets from the rankers to the register file)
 and the record (no row for the level yet). Run d2, with repair margins in
 every stage, left 32 slew violations and missed setup by 11.1 ps. The last
 violations now go to a repair stage on the routed database (`make eco
-LEVEL=bogra_bme_p4`), which has not yet finished a sign-off run. Both
+LEVEL=bogra_bme_p4`). Tried on a copy of run d1's layout, its router
+stopped twice on a pin it could not reach through the kept wires
+(DRT-1231), and a third try, which routes every net again, had not finished
+when this was written. Both
 failures stand in signoff/pending. runs/bogra_bme_p4/closure.rst records
 the runs, and runs/bogra_bme_p4/floorplan.rst the floorplan and placement
 trials.
