@@ -201,3 +201,10 @@ Hold in flat timing at a chip top was not run, since there is no top. The
 macros have typical timing views only, so every path that touches them,
 their power and the IR drop are estimates. Run d2 was not signed off; its
 figures come from the flow's final report.
+
+The derivative's floorplan hook repeats the keep-out code of bogra_bme's,
+and its pin hook the port lookup, because release 1.0's hooks are kept
+byte for byte so that their stage digests hold. The ranker's
+``pair_first`` fan-out, a chain of eight BUFx2 of fan-out ten from
+synthesis, is the derivative's setup-critical class. Repair margins in
+every stage made it worse (run d2), and it has not been restructured.
