@@ -116,6 +116,6 @@ D6     Power of the larger block unknown       low       Reported from the workl
 D7     Long ranker-to-register-file nets       medium    Repair of slew, capacitance and setup on    Run d1: 55 pins over 320 ps (sp1);
        break the slew limit once routed                    the routed database (``make eco``), as      run d2 with margins in every
                                                            margins in every stage (run d2) did not     stage: 32 pins, setup -11.1 ps;
-                                                           serve                                       repair runs e1 and e2 stopped
-                                                                                                       in routing (open)
+                                                           serve                                       repair run e3: 3 pins over,
+                                                                                                       worst 358 ps (se3, open)
 =====  ======================================  ========  ==========================================  ==================================

@@ -55,6 +55,7 @@ d2                        4        grt     +24.1       0          not read   0  
 d2                        4        final   -11.1       -26.5      +4.3       0         0      32 slew pins, not signed off
 e1 (repair of d1)         4        eco     n/a         n/a        n/a        n/a       n/a    stopped, DRT-1231
 e2 (repair of d1)         4        eco     n/a         n/a        n/a        n/a       n/a    stopped, DRT-1231
+se3 (timing of e3)        4        eco     +10.7       0          +8.3       n/a       0      3 slew pins, worst 358 ps
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,

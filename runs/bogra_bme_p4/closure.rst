@@ -94,13 +94,20 @@ e1     225, those of the 132 new and        The router stopped after 6 minutes (
 e2     14,075, those of every cell within   The router stopped in its second pass after
        3 um of a changed cell               30 minutes (DRT-1231 on an SE pin of panel 0's
                                             ranker)
-e3     Every net, from the kept guides      Not finished at the time of this record
+e3     81,427, every net, from the kept     Routed with no violation in 59 minutes. Sign-off
+       guides                               extraction (run se3, timing checks only): setup
+                                            +10.7 ps, hold +8.3 ps, 3 pins over the slew
+                                            limit (worst 358 ps, was 370 ps on 55 pins)
 =====  ===================================  ================================================
 
-Before routing, both runs found the same repair: 89 nets over the margined
-slew limit, fixed with 109 buffers and 22 resized cells, and one cell of a
-setup path swapped to SLVT. No repaired layout has been signed off, and
-signoff/pending lists the slew failure and the record.
+Before routing, all three runs found the same repair: 89 nets over the
+margined slew limit, fixed with 109 buffers and 22 resized cells, and one
+cell of a setup path swapped to SLVT. The repair's own timer read no slew
+violation after e3, but sign-off's extraction of the rerouted nets still
+puts three pins over the limit, so the 10% margin was not enough. No
+repaired layout has been signed off, and signoff/pending lists the slew
+failure and the record. Run se3 ran only the parasitics, electrical, slack
+and corners checks, on e3's work folder (``-D results=``).
 
 4. Clock trees
 ==============

@@ -95,8 +95,9 @@ every stage, left 32 slew violations and missed setup by 11.1 ps. The last
 violations now go to a repair stage on the routed database (`make eco
 LEVEL=bogra_bme_p4`). Tried on a copy of run d1's layout, its router
 stopped twice on a pin it could not reach through the kept wires
-(DRT-1231), and a third try, which routes every net again, had not finished
-when this was written. Both
+(DRT-1231). The third try (run e3) routes every net again and routed
+clean: sign-off's timing checks on it (run se3) read setup +10.7 ps, hold
++8.3 ps and 3 pins still over the slew limit (worst 358 ps). Both
 failures stand in signoff/pending. runs/bogra_bme_p4/closure.rst records
 the runs, and runs/bogra_bme_p4/floorplan.rst the floorplan and placement
 trials.
