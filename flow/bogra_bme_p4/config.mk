@@ -65,12 +65,20 @@ export PRE_DETAIL_PLACE_TCL   = flow/bogra_bme_p4/pre_detail_place.tcl
 # (flow/bogra_bme_p4/eco.tcl): slew and capacitance to BME_ECO_MARGIN
 # percent inside the limits, and setup to BME_ECO_SETUP_MARGIN ps, since
 # run d1 met setup by 1.4 ps.
-export BME_ECO_MARGIN         = 10
+# At a margin of 10% (run e3) 3 pins stayed over the limit: routing every
+# net again grew the wire of some unrepaired nets, res_intf[241] from
+# 17.0 to 26.5 fF (slew 230 -> 358 ps at SS). A margin of 30% reaches
+# nets from 224 ps. After routing, the repair extracts the result (as the
+# final report does) and gives the driver of each pin still over
+# (100 - BME_ECO_SWAP_MARGIN)% of the limit its SLVT twin, which has the
+# same footprint, so that no wire changes.
+export BME_ECO_MARGIN         = 30
 export BME_ECO_SETUP_MARGIN   = 10
+export BME_ECO_SWAP_MARGIN    = 3
 
-# The router stopped on a pin that it could not reach through the old
-# wires (DRT-1231), next to a new cell with the nets of the cells within
-# 3 um of the changed ones routed again, and farther away on the next try.
-# Every net is now routed again from the kept guides: the reach covers the
-# die.
+# Routing again: the router stopped on a pin that it could not reach
+# through the old wires (DRT-1231), next to a new cell, with the nets of
+# the cells within 3 um of the changed ones routed again, and farther
+# away on the next try. Every net is now routed again from the kept
+# guides (BME_ECO_REACH, in um, covers the die).
 export BME_ECO_REACH          = 1000

@@ -128,6 +128,58 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+eco_report routed
+
+# ---------------------------------------------------------------------------
+# Extraction and threshold-voltage swap
+# ---------------------------------------------------------------------------
+# The estimate above is not the routed result: routing every net again
+# grew some wires by half (run e3). The result is extracted as the final
+# report does, and the driver of each pin still within
+# BME_ECO_SWAP_MARGIN percent of the slew limit gets its SLVT twin. The
+# twin has the same footprint and pins, so no cell moves and no wire
+# changes; the final report extracts the layout again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+}
+eco_report extracted
+
+set limit [sta::max_slew_check_limit]
+if {$limit >= 1e30} {
+  utl::error FLW 9301 "ECO: the design sets no slew limit"
+}
+set threshold [expr {$limit * (1.0 - $::env(BME_ECO_SWAP_MARGIN) / 100.0)}]
+set drivers {}
+foreach pin [get_pins -hierarchical *] {
+  if {[catch {get_property $pin slew_max} slew] || $slew eq "" || $slew <= $threshold} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name $driver] $driver
+  }
+}
+set swapped 0
+dict for {name driver} $drivers {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
+    utl::warn FLW 9302 "ECO: $name ($master) is SLVT already or has no twin, and keeps its slew"
+    continue
+  }
+  set twin_master [[ord::get_db] findMaster $twin]
+  if {$twin_master eq "NULL"} {
+    utl::warn FLW 9303 "ECO: no master $twin for $name"
+    continue
+  }
+  $inst swapMaster $twin_master
+  utl::report "ECO: $name $master -> $twin"
+  incr swapped
+}
+utl::report [format "ECO: %d drivers within %s%% of the %.0f ps slew limit, %d given their SLVT twin" \
+  [dict size $drivers] $::env(BME_ECO_SWAP_MARGIN) $limit $swapped]
 eco_report after
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
