@@ -129,7 +129,7 @@ final: route
 # final stage's result (6_pre_eco), taken once for each run of that stage
 # as its stamp tells. It then writes the final report, SPEF, netlist and
 # GDS again.
-ECO_INPUTS   = flow/bogra_bme_p4/eco.tcl
+ECO_INPUTS   = flow/bogra_bme_p4/eco.tcl flow/bogra_bme_p4/eco_swap.tcl
 ECO_SECTIONS = $(FINAL_SECTIONS)|Engineering change
 
 .PHONY: eco
@@ -140,6 +140,7 @@ eco: final
 	    { for file in odb spef sdc; do cp $(RESULTS)/6_final.$$file $(RESULTS)/6_pre_eco.$$file || exit 1; done && \
 	      cp $(STAMPS)/final.sha $(RESULTS)/6_pre_eco.final.sha; }; } && \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=flow/bogra_bme_p4/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=flow/bogra_bme_p4/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap && \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
 
 # ---------------------------------------------------------------------------

@@ -14,7 +14,9 @@ PICTURE_STAGE ?= 6_final
 PICTURE_COMMAND = BME_LEVEL=$(LEVEL) BME_ODB=$(RESULTS)/$(PICTURE_STAGE).odb BME_PICTURE=$(PICTURE) \
   QT_QPA_PLATFORM=offscreen openroad -no_init -threads 2 -exit scripts/layout_picture.tcl
 
-picture_target = $(word 2,$(subst _, ,$(filter 2_floorplan 3_place 4_cts 5_route 6_final,$(PICTURE_STAGE))))
+# The final database of a level with a repair stage is that stage's result.
+picture_stage  = $(word 2,$(subst _, ,$(filter 2_floorplan 3_place 4_cts 5_route 6_final,$(PICTURE_STAGE))))
+picture_target = $(if $(filter final,$(picture_stage)),$(LAST_STAGE),$(picture_stage))
 
 picture: $(picture_target)
 	@test -n "$(picture_target)" || \

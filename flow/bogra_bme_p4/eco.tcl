@@ -130,6 +130,13 @@ check_placement
 global_connect
 eco_report routed
 
+# The routed database is written before extraction, since
+# extract_parasitics drops the router's patches from the wires in memory
+# (run d3's first result lost them, and its GDS then failed the sign-off
+# layout check against the database).
+orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 # ---------------------------------------------------------------------------
 # Extraction and threshold-voltage swap
 # ---------------------------------------------------------------------------
@@ -138,7 +145,10 @@ eco_report routed
 # report does, and the driver of each pin still within
 # BME_ECO_SWAP_MARGIN percent of the slew limit gets its SLVT twin. The
 # twin has the same footprint and pins, so no cell moves and no wire
-# changes; the final report extracts the layout again.
+# changes. The swaps are written to 6_eco_swap.txt, and
+# flow/bogra_bme_p4/eco_swap.tcl makes them in the database written
+# above, which keeps its patches; the final report extracts the layout
+# again.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco.spef
@@ -161,6 +171,7 @@ foreach pin [get_pins -hierarchical *] {
     dict set drivers [get_full_name $driver] $driver
   }
 }
+set swaps [open $::env(RESULTS_DIR)/6_eco_swap.txt w]
 set swapped 0
 dict for {name driver} $drivers {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
@@ -175,12 +186,11 @@ dict for {name driver} $drivers {
     continue
   }
   $inst swapMaster $twin_master
+  puts $swaps [list [$inst getName] $master $twin]
   utl::report "ECO: $name $master -> $twin"
   incr swapped
 }
 utl::report [format "ECO: %d drivers within %s%% of the %.0f ps slew limit, %d given their SLVT twin" \
   [dict size $drivers] $::env(BME_ECO_SWAP_MARGIN) $limit $swapped]
+close $swaps
 eco_report after
-
-orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
