@@ -14,3 +14,18 @@ bogra_bme,setup_slack_ns,0.049657
 bogra_bme,synth_cells,57790
 bogra_bme,timed_endpoints,34332
 bogra_bme,wire_length_um,309066
+bogra_bme_p4,bench_cycles,102877
+bogra_bme_p4,bench_re_per_panel_cycle,2
+bogra_bme_p4,bench_result_latency_cycles,153
+bogra_bme_p4,cell_area_um2,11158
+bogra_bme_p4,core_area_um2,24910.8
+bogra_bme_p4,die_area_um2,26326.4
+bogra_bme_p4,excepted_endpoints,0
+bogra_bme_p4,exceptions,2
+bogra_bme_p4,hold_slack_ns,0.009398
+bogra_bme_p4,period_ns,1
+bogra_bme_p4,power_mw,86.7406
+bogra_bme_p4,setup_slack_ns,0.006366
+bogra_bme_p4,synth_cells,74814
+bogra_bme_p4,timed_endpoints,44666
+bogra_bme_p4,wire_length_um,559030
