@@ -99,23 +99,27 @@ No.    Risk                                    Severity  Fix                    
 =====  ======================================  ========  ==========================================  ==================================
 D1     Panels intermix in placement, so read   medium    One stripe per panel, macros at its east    Placement trials t1 to t3 and run
        data and lanes cross other panels                   end; panel fences in global placement,      d1, pictures in the floorplan
-                                                           released before legalization                record; floorplan check in CI
-D2     Clocks enter at the south-west corner   high      Tree of bogra_bme (SLVT, M5 estimate,       Own clock check, run d1: 324.5 ps
-       of a die 14% taller, so insertion may               macro pins on the register tree), AXI       and 52.6 ps at SS
-       pass 350 ps                                         tree balanced by a delay chain
+                                                           released before legalization                record; floorplan check in CI;
+                                                                                                       final picture of run d3
+D2     Clocks enter at the south-west corner   high      Tree of bogra_bme (SLVT, M5 estimate,       Own clock check, run d3: 326.0 ps
+       of a die 14% taller, so insertion may               macro pins on the register tree), AXI       and 54.0 ps at SS (d1: 324.5 ps
+       pass 350 ps                                         tree balanced by a delay chain              and 52.6 ps)
 D3     Reset paths cross the die through       high      ``core_rst_n`` pin in the middle of the     Run d1 at global route: +140.0 ps
        weak gates (bogra_bme's worst class)                west edge; gates in both resets' fan-out    into the slot entries, sizing hook
-                                                           over 100 ps of slew at SS made stronger     90 gates; sign-off sp1: +156.7 ps
+                                                           over 100 ps of slew at SS made stronger     90 gates; sign-off sp7 (run d3):
+                                                                                                       +153.6 ps into the register file
 D4     Hold margin taken from another level    medium    Parts measured on this level: routing       Run d1: 7.2 + 0 + 6 = 13.2 ps
-                                                           7.2 ps, flow to sign-off 0 ps; the flat-    inside 15 ps; sign-off sp1:
-                                                           top 6 ps stated as an assumption            +7.8 ps at FF
-D5     Eight 1R1W macros at 2.5 mW and the     medium    Grid of bogra_bme (M8 and M9 mesh at        Sign-off IR check, run d1: 0.93%
-       store at 1.2 mW drop the rails                      10.8 um, M5 straps over the macros)         VDD, 0.91% VSS (sp1)
-D6     Power of the larger block unknown       low       Reported from the workload's activity       Sign-off power, run d1: 86.7 mW,
-                                                                                                       macros 68.1 mW (sp1)
-D7     Long ranker-to-register-file nets       medium    Repair of slew, capacitance and setup on    Run d1: 55 pins over 320 ps (sp1);
-       break the slew limit once routed                    the routed database (``make eco``), as      run d2 with margins in every
-                                                           margins in every stage (run d2) did not     stage: 32 pins, setup -11.1 ps;
-                                                           serve                                       repair run e3: 3 pins over,
-                                                                                                       worst 358 ps (se3, open)
+                                                           7.2 ps, flow to sign-off 0 ps; the flat-    inside 15 ps; run d3's repair gave
+                                                           top 6 ps stated as an assumption            1.6 ps back; sign-off sp7:
+                                                                                                       +9.4 ps at FF
+D5     Eight 1R1W macros at 2.5 mW and the     medium    Grid of bogra_bme (M8 and M9 mesh at        Sign-off IR check, run d3: 0.93%
+       store at 1.2 mW drop the rails                      10.8 um, M5 straps over the macros)         VDD, 0.91% VSS (sp7)
+D6     Power of the larger block unknown       low       Reported from the workload's activity       Sign-off power, run d3: 86.7 mW,
+                                                                                                       macros 68.1 mW (sp7)
+D7     Long ranker-to-register-file nets       medium    Repair stage on the routed database         Run d1: 55 pins over 320 ps (sp1);
+       break the slew limit once routed                  (``make eco``): slew and capacitance        d2 with margins in every stage:
+                                                         30% inside the limits, all nets routed      32 pins, setup -11.1 ps; e3 at
+                                                         again, extraction, SLVT twin for drivers    10%: 3 pins (se3); run d3: 0 pins,
+                                                         within 3% of the limit; margins in every    worst 284 ps, setup +6.4 ps
+                                                         stage (run d2) did not serve                (sp7)
 =====  ======================================  ========  ==========================================  ==================================

@@ -181,18 +181,18 @@ with ``make views LEVEL=bogra_bme_p4`` writing the same set of files into
 ``build/views/bogra_bme_p4/``. Its ports differ only in the width of
 ``re_tdata`` (256 bits), its clocks, resets, test mode, port budgets and
 feed-through arcs are those of sections 2 to 6, and it holds eight
-``fakeregfile_128x64`` banks and the sequence store. It is not signed off
-yet: its run d1 misses the slew limit on 55 pins (sign-off run sp1). The
-figures of run d1 are listed below as a preview.
+``fakeregfile_128x64`` banks and the sequence store. It is release 1.1,
+signed off on run d3 (sign-off runs sp7 and sp8), whose figures are listed
+below.
 
 ==================================  ==================  ==================
-Figure (run d1)                     SS                  FF
+Figure (run d3)                     SS                  FF
 ==================================  ==================  ==================
-``core_clk`` insertion, min         271.9 ps            173.2 ps
-``core_clk`` insertion, mean        295.1 ps            187.2 ps
-``core_clk`` insertion, max         324.5 ps            214.2 ps
+``core_clk`` insertion, min         272.0 ps            174.7 ps
+``core_clk`` insertion, mean        295.9 ps            187.9 ps
+``core_clk`` insertion, max         326.0 ps            216.0 ps
 ``axi_clk`` insertion, mean         324.4 ps            186.4 ps
-Worst hold slack                    +36.8 ps            +7.8 ps
+Worst hold slack                    +19.3 ps            +9.4 ps
 ==================================  ==================  ==================
 
 ``core_rst_n`` enters on the west edge, in the band of the framing and
@@ -223,7 +223,9 @@ VDD, VSS                      2  M9 straps   M9      whole die
 ========================  =====  ==========  ======  ==================
 
 The hold margin is the same 15 ps. On this level routing took 7.2 ps of
-it and sign-off read the same hold as the flow (run d1), so with the
-assumed 6 ps for flat timing at a chip top 1.8 ps of the margin is left.
-The static IR drop is 0.93% (6.5 mV) on VDD and 0.91% on VSS (run sp1)
-with the workload's 86.7 mW, 68.1 mW of it in the macros.
+it and sign-off read the same hold as the flow (run d1); the repair on the
+routed database gave 1.6 ps back (run d3, +9.4 ps at FF in sign-off run
+sp7). With the assumed 6 ps for flat timing at a chip top, 3.4 ps of the
+margin is left. The static IR drop is 0.93% (6.5 mV) on VDD and
+0.91% on VSS (run sp7) with the workload's 86.7 mW, 68.1 mW of
+it in the macros.

@@ -2,9 +2,9 @@
 .. specification.rst : Bogra-BME design specification
 .. ===========================================================================
 
-=============================
+==============================
 Bogra-BME design specification
-=============================
+==============================
 
 Bogra-BME is the CSI-RS beam refinement measurement engine of a 5G mmWave
 handset modem. During a receive-beam sweep the base station repeats one
@@ -546,17 +546,17 @@ level.
 10.3 Budgets
 ------------
 
-The measured figures of the derivative are listed below (run d1 and its
-sign-off run sp1, before the repair on the routed database).
+The measured figures of the derivative are listed below (run d3, after the
+repair on the routed database, and its sign-off run sp7).
 
 ================================  ==============================================  ==================================
 Item                              Budget                                          Measured (run)
 ================================  ==============================================  ==================================
-Accumulator loop                  W to W in 1,000 ps less 30 ps uncertainty and   +174.4 ps over 256 endpoints (d1)
+Accumulator loop                  W to W in 1,000 ps less 30 ps uncertainty and   +180.9 ps over 256 endpoints (d3)
                                   5% derate
-Reset input                       150 ps (core), 300 ps (AXI) outside             +156.7 ps into the register file (sp1)
-Hold margin                       15 ps in repair, over 8 ps uncertainty          +7.8 ps at FF (sp1)
-Clock insertion and skew          350 ps and 80 ps at SS                          324.5 ps and 52.6 ps (d1)
-Vt mix                            SLVT at most 25% of cells                       2.48% (d1)
-Static IR drop                    3% per rail                                     0.93% (sp1)
+Reset input                       150 ps (core), 300 ps (AXI) outside             +153.6 ps into the register file (sp7)
+Hold margin                       15 ps in repair, over 8 ps uncertainty          +9.4 ps at FF (sp7)
+Clock insertion and skew          350 ps and 80 ps at SS                          326.0 ps and 54.0 ps (d3)
+Vt mix                            SLVT at most 25% of cells                       2.74% (d3)
+Static IR drop                    3% per rail                                     0.93% (sp7)
 ================================  ==============================================  ==================================

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. release.rst : release 1.0 of bogra_bme
+.. release.rst : releases 1.0 (bogra_bme) and 1.1 (bogra_bme_p4)
 .. ===========================================================================
 
-=====================
-Release 1.0 record
-=====================
+============================
+Release records 1.0 and 1.1
+============================
 
 1. Release
 ==========
@@ -86,17 +86,75 @@ survive and are argued unobservable in the verification plan, and the wrap
 of ``SWEEP_COUNT`` is not simulated. Standard cells are not fenced into the
 panel stripes.
 
-5. Four-panel derivative
-========================
+5. Release 1.1: the four-panel derivative
+=========================================
 
-Release 1.1, which is to add the level ``bogra_bme_p4``, is not made, as
-that level is not signed off yet (runs/bogra_bme_p4/closure.rst). Its run
-d1 and sign-off run sp1 serve as the trial of its views: ``make
-views-only LEVEL=bogra_bme_p4`` on them wrote the same set of files as for
-release 1.0 and passed its LEF, Liberty and SDC checks (``views: PASS``,
-the SDC slack within 0.04 ps of sign-off in every mode and corner).
+Release 1.1 is commit 32aa076. It adds the level ``bogra_bme_p4``: the block
+at ``PANELS`` = 4, with eight lanes on a 256-bit ``re_tdata``, eight
+accumulator register files and the sequence store, on its own outline of
+132.48 x 198.72 um, with its own floorplan, flow settings, repair stage on
+the routed database and work folder. Its layout is that of run d3
+(runs/bogra_bme_p4/closure.rst): ``make final LEVEL=bogra_bme_p4`` from a
+fresh clone with an empty build folder at commit fe36654, then ``make
+signoff LEVEL=bogra_bme_p4`` in the same clone, whose repair stage ran at
+commit 78a5f55. The commits after 78a5f55 up to 32aa076 changed the
+documents, the pending list and the sign-off record, and no input of a
+flow stage, so ``make signoff LEVEL=bogra_bme_p4`` at 32aa076 found every
+stage up to date.
+
+==========  ==============================================  ================================================
+Run         Command                                         Verdict
+==========  ==============================================  ================================================
+sp5         ``make signoff LEVEL=bogra_bme_p4``,            Own checks PASS, then ``SIGNOFF PASS
+            started at 78a5f55, sign-off at 1e5b0ae         bogra_bme_p4: 29 passed``; its record check
+                                                            read the row that sp6 had written meanwhile
+sp6         ``signoff run signoff/bogra_bme_p4.toml         ``SIGNOFF PASS``, 28 passed, record written
+            --record`` at 1e5b0ae, beside sp5               into runs/signoff.csv
+sp7         ``make signoff LEVEL=bogra_bme_p4`` at 32aa076  Own checks PASS, then ``SIGNOFF PASS bogra_bme_p4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+sp8         ``signoff run signoff/bogra_bme_p4.toml         ``SIGNOFF PASS``, the release bars met and
+            --release`` at 32aa076, in a second clone       nothing open
+            linked to d3's work folder
+==========  ==============================================  ================================================
+
+``make views LEVEL=bogra_bme_p4`` ran whole on run d3 and sign-off run sp7,
+and wrote the same set of files as for release 1.0 into
+``build/views/bogra_bme_p4/``. Its checks::
+
+    view_check_lef: pins LEF 422, GDS 422, only in LEF 0, only in GDS 0
+    view_check_lef: pin layers (LEF/GDS) M4 293/293, M5 127/127, M9 2/2
+    view_check_lef: PASS
+    view_check_liberty: build/views/bogra_bme_p4/bogra_bme_p4_SS.lib: cell bogra_bme_p4, 422 pins, time unit 1ps
+    view_check_liberty:   core_rst_n -> desc_ready: combinational, rise 68.5, fall 75.7 at the least load
+    view_check_liberty:   axi_rst_n -> s_axil_awready: combinational, rise 88.0, fall 94.7 at the least load
+    view_check_liberty:   axi_rst_n -> s_axil_wready: combinational, rise 87.8, fall 94.6 at the least load
+    view_check_liberty:   axi_rst_n -> s_axil_arready: combinational, rise 88.0, fall 94.8 at the least load
+    view_check_liberty: PASS
+    view_check_sdc: mode   corner  slack           sign-off ps  hand-off ps  difference
+    view_check_sdc: func   SS      setup           6.366        6.366        +0.000      ok
+    view_check_sdc: func   FF      hold            9.398        9.398        +0.000      ok
+    view_check_sdc: shift  SS      setup           1845.118     1845.117     -0.001      ok
+    view_check_sdc: PASS (within 1 ps)
+    views: PASS, build/views/bogra_bme_p4
+
+The lines above are an excerpt of the log (LEF, the Liberty at SS, and four
+of the 36 SDC comparisons). Every Liberty carries the four reset
+feed-through arcs, and the largest difference between the stand-alone SDC
+and sign-off over both modes, three corners and the endpoint kinds was
+0.048 ps.
+
+Both results of the statement of work are delivered for this level too:
+the directed zero-power sweep passed bit-exact against the model on the
+RTL and on the final netlist (the bench and gate-level checks of sp7), and
+runs/bogra_bme_p4/accumulator_loop.txt lists all 256 accumulator-loop
+endpoints of run d3 at SS with 5% OCV, the worst at +180.9 ps.
 
 Release 1.0 stays as released. The stage digests of ``bogra_bme`` are
-unchanged, and sign-off run so9 (``make signoff`` in a fresh clone at
+unchanged (checked against run c2's stamps at the working tree of the
+release), and sign-off run so9 (``make signoff`` in a fresh clone at
 commit 1e903b7 with run c2's build folder, every stage up to date) passed
-the own checks and ended with ``SIGNOFF PASS bogra_bme: 29 passed``.
+the own checks and ended with ``SIGNOFF PASS bogra_bme: 29 passed``. The
+files shared by both levels that changed after so9 are the Makefile (the
+derivative's repair stage), scripts/picture.mk (the picture of a level
+with a repair stage) and the new scripts/path_excerpt.py; none is an input
+of a ``bogra_bme`` flow stage. The README lists the shared files that
+changed before so9.

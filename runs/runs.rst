@@ -56,18 +56,28 @@ d2                        4        final   -11.1       -26.5      +4.3       0  
 e1 (repair of d1)         4        eco     n/a         n/a        n/a        n/a       n/a    stopped, DRT-1231
 e2 (repair of d1)         4        eco     n/a         n/a        n/a        n/a       n/a    stopped, DRT-1231
 se3 (timing of e3)        4        eco     +10.7       0          +8.3       n/a       0      3 slew pins, worst 358 ps
+e4 (repair of d1)         4        eco     n/a         n/a        n/a        n/a       n/a    stopped: memory, beside d3
+d3 (bogra_bme_p4, clean)  4        final   +1.4        0          +7.8       0         0      netlist identical to d1's
+d3, first repair          4        eco     +6.4        0          +9.4       n/a       0      0 slew pins, patches lost
+sp4 (record, first rep.)  4        eco     +6.4        0          +9.4       n/a       n/a    fail: routing, DRC, LVS
+d3, second repair         4        eco     +6.4        0          +9.4       n/a       0      81,645 cells, 11,158 um2
+sp5 (sign-off of d3)      4        eco     +6.4        0          +9.4       n/a       0      SIGNOFF PASS, sp6's row
+sp6 (record of d3)        4        eco     +6.4        0          +9.4       n/a       0      SIGNOFF PASS, record written
+sp7 (sign-off of d3)      4        eco     +6.4        0          +9.4       n/a       0      SIGNOFF PASS, 29 checks
+sp8 (release, d3)         4        eco     +6.4        0          +9.4       n/a       0      SIGNOFF PASS, release bars
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
 route_pd.rst, route_r2.rst, signoff.rst and closure.rst, and for
 ``bogra_bme_p4`` (runs t1 to t3, d1 and d2) floorplan.rst and closure.rst
-in runs/bogra_bme_p4. Runs c1 and c2
+in runs/bogra_bme_p4 (also e1 to e4 and d3). Runs c1 and c2
 ran ``make signoff`` from a fresh clone with an empty build folder, and
-runs d1 and d2 ``make final LEVEL=bogra_bme_p4``; two
+runs d1 to d3 ``make final LEVEL=bogra_bme_p4`` (d3 then ``make signoff
+LEVEL=bogra_bme_p4`` in the same clone, with its repair stage); two
 further clones were stopped during placement, once c1's sign-off had shown
 a fault in the new placement hook and once to raise the hold margin, and
 decided nothing.
 
 Release 1.0 is commit c570a61, with the layout of run c2 and sign-off runs
-so7 and so8 (release.rst). The four-panel level is not released, as no
-run of it has passed sign-off yet.
+so7 and so8 (release.rst). Release 1.1 is commit 32aa076, which adds the
+four-panel level with the layout of run d3 and sign-off runs sp7 and sp8.

@@ -46,7 +46,9 @@ beside this record. All three used the same synthesis (74,823 cells, nine
 macros) and a core east edge of 130.32 um, which the flow trimmed to
 130.302 um (whole sites). Run d1 then placed t3's settings with the edge
 set to 130.302 um and sizing of the reset fan-out (section 3), from a
-fresh clone (picture ``place_d1.png``).
+fresh clone (picture ``place_d1.png``). Run d3, the signed-off one, built
+a final netlist byte-identical to d1's from another fresh clone; its final
+layout, after the repair on the routed database, is ``layout.png``.
 
 =====  =========================================  ======================  ============  ============  ===============
 Trial  Placement                                  Picture                 core_clk      axi_clk       Hold at FF

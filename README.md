@@ -13,16 +13,16 @@ The design is built at two levels from the same RTL, listed below.
 | Level | Panels | Stream | Macros | Outline | Release |
 |---|---|---|---|---|---|
 | `bogra_bme` | 3 | 192 bits, six lanes | six register files, sequence store | 116.64 x 174.96 um | 1.0 |
-| `bogra_bme_p4` | 4 | 256 bits, eight lanes | eight register files, sequence store | 132.48 x 198.72 um | not yet released |
+| `bogra_bme_p4` | 4 | 256 bits, eight lanes | eight register files, sequence store | 132.48 x 198.72 um | 1.1 |
 
 `bogra_bme_p4` is the top of `bogra_bme` at `PANELS` = 4 under its own
 name (rtl/p4/bogra_bme_p4.v, written by scripts/gen_p4_top.sh), with its
 own floorplan, flow settings (flow/bogra_bme_p4) and work folder. Both
 levels keep the same port names, clocks, modes and port budgets.
 
-![Final layout of run d1, bogra_bme_p4](runs/bogra_bme_p4/layout.png)
+![Final layout of run d3, bogra_bme_p4](runs/bogra_bme_p4/layout.png)
 
-The picture shows the final layout of `bogra_bme_p4` (run d1) with the
+The picture shows the final layout of `bogra_bme_p4` (run d3) with the
 supply grid and the routing hidden (scripts/layout_picture.tcl):
 each panel's cells in its own stripe, its two accumulator macros at the
 stripe's east end, the sequence store on the border of panels 1 and 2, and
@@ -37,70 +37,80 @@ so7, SIGNOFF PASS, 29 checks passed) and with its release bars (`signoff
 run signoff/bogra_bme.toml --release`, run so8, SIGNOFF PASS, nothing open).
 The release record is runs/release.rst.
 
-Release 1.1, which is to add `bogra_bme_p4`, is not made: the derivative
-is not signed off yet (see Status). Release 1.0 is unchanged: `make
-signoff` still finds every stage of it up to date and passes (run so9, at
-commit 1e903b7).
+Release 1.1 is commit 32aa076. It adds the level `bogra_bme_p4`, the
+block at four panels with eight lanes on a 256-bit stream and nine SRAM
+macros, on its own outline, with its own floorplan, flow settings, repair
+stage on the routed database and work folder. Its layout is that of run d3,
+built from a fresh clone with an empty build folder. The sign-off command
+passed on it in `make signoff LEVEL=bogra_bme_p4` (run sp7, SIGNOFF PASS,
+29 checks passed) and with its release bars (`signoff run
+signoff/bogra_bme_p4.toml --release`, run sp8, SIGNOFF PASS, nothing
+open). Release 1.0 is unchanged: `make signoff` still finds every stage of
+`bogra_bme` up to date and passes (run so9, at commit 1e903b7), and no
+input of its flow stages changed since. The release record of both is
+runs/release.rst.
 
 ## Targets and results
 
 The targets are the specification's, from the locked limits of each level.
 The figures of `bogra_bme` come from run c2 and its sign-off runs so7 and
-so8, those of `bogra_bme_p4` from run d1 and its sign-off run sp1, which
-failed on slew. runs/ holds
+so8, those of `bogra_bme_p4` from run d3 and its sign-off runs sp7 and
+sp8. runs/ holds
 the run table and the records (runs/closure.rst for `bogra_bme`,
 runs/bogra_bme_p4/ for the derivative).
 
 | Target | Limit | `bogra_bme` (run) | `bogra_bme_p4` (run) |
 |---|---|---|---|
-| Setup at SS, 5% OCV | slack at least 0 | +49.7 ps func, +1,821 ps shift (so7) | +1.4 ps func, +1,844.5 ps shift (sp1) |
-| Hold at SS, TT and FF | slack at least 0 | +10.7 ps, FF (so7) | +7.8 ps, FF (sp1) |
-| Core clock insertion, skew at SS | at most 350 ps, 80 ps | 284.3 ps, 28.6 ps (c2, own clock check) | 324.5 ps, 52.6 ps (d1, own clock check) |
+| Setup at SS, 5% OCV | slack at least 0 | +49.7 ps func, +1,821 ps shift (so7) | +6.4 ps func, +1,845.1 ps shift (sp7) |
+| Hold at SS, TT and FF | slack at least 0 | +10.7 ps, FF (so7) | +9.4 ps, FF (sp7) |
+| Core clock insertion, skew at SS | at most 350 ps, 80 ps | 284.3 ps, 28.6 ps (c2, own clock check) | 326.0 ps, 54.0 ps (d3, own clock check) |
 | Throughput | at least 1.99 subcarriers per panel per cycle | 2.0000 (bench workload) | 2.0000 (bench workload) |
 | Result latency | at most 300 cycles | 153 cycles, 153 to 158 by the last burst's end (bench) | 153 cycles, 153 to 158 (bench) |
-| Cells | ceiling 100,000 and 150,000 | 57,790 after synthesis, 62,351 placed (so7) | 74,814 after synthesis, 81,376 placed (sp1) |
-| Outline | at most 20,408 and 26,327 um2, 1.5:1, about 53% at the start | 20,407 um2, 52.9% at the start, 55.6% final (c2) | 26,326 um2, 52.5% at the start, 55.6% final (d1) |
-| Static IR drop | at most 3% per rail | 1.83% VDD, 0.85% VSS (so7) | 0.93% VDD, 0.91% VSS (sp1) |
-| SLVT share | at most 25% of cells | 2.65% (c2, own Vt check) | 2.48% (d1, own Vt check) |
-| Routing | M2 to M7 signals, M8 and M9 power | met, 0 router violations (so7) | met, 0 router violations (sp1) |
-| DRC, LVS | no error beyond a stock block's | pass (so7) | pass (sp1) |
-| Power, workload | reported | 66.6 mW, macros 52.1 mW (so7) | 86.7 mW, macros 68.1 mW (sp1) |
-| Max slew at SS | at most 320 ps (Liberty) | met (so7) | 55 pins over, worst 370 ps: **fail** (sp1) |
-| Hold buffers | none set | 2,053, 3.3% of cells (c2) | 2,711, 3.3% of cells (d1) |
+| Cells | ceiling 100,000 and 150,000 | 57,790 after synthesis, 62,351 placed (so7) | 74,814 after synthesis, 81,645 placed (sp7) |
+| Outline | at most 20,408 and 26,327 um2, 1.5:1, about 53% at the start | 20,407 um2, 52.9% at the start, 55.6% final (c2) | 26,326 um2, 52.5% at the start, 55.7% final (d3) |
+| Static IR drop | at most 3% per rail | 1.83% VDD, 0.85% VSS (so7) | 0.93% VDD, 0.91% VSS (sp7) |
+| SLVT share | at most 25% of cells | 2.65% (c2, own Vt check) | 2.74% (d3, own Vt check) |
+| Routing | M2 to M7 signals, M8 and M9 power | met, 0 router violations (so7) | met, 0 router violations (sp7) |
+| DRC, LVS | no error beyond a stock block's | pass (so7) | pass (sp7) |
+| Power, workload | reported | 66.6 mW, macros 52.1 mW (so7) | 86.7 mW, macros 68.1 mW (sp7) |
+| Max slew at SS | at most 320 ps (Liberty) | met (so7) | met, worst 284 ps (sp7; run d1 had 55 pins over) |
+| Hold buffers | none set | 2,053, 3.3% of cells (c2) | 2,711, 3.3% of cells (d3) |
 
 ## Results of the statement of work
 
 * The directed zero-power sweep (bench `+test=zp_directed`) is bit-exact
   against the reference model on the RTL and on the final netlist at both
   levels: run c2 in sign-off so7 (commit c570a61) and so9 (commit 1e903b7),
-  and run d1 in sign-off sp1 (the sign-off command's bench and gate-level
-  checks, commit 1e903b7).
+  and run d3 in sign-off sp7 (the sign-off command's bench and gate-level
+  checks, commit 32aa076).
 * The accumulator-loop report lists every loop endpoint at SS with 5% OCV,
   none negative: runs/accumulator_loop.txt for `bogra_bme` (192 endpoints,
   worst +276.5 ps, run c2, `make loop-report`) and
   runs/bogra_bme_p4/accumulator_loop.txt for `bogra_bme_p4` (256 endpoints
-  of eight macros, worst +174.4 ps, run d1).
+  of eight macros, worst +180.9 ps, run d3).
 
 ## Status
 
-`bogra_bme` is signed off. `bogra_bme_p4` is not. Its first full run from
-a fresh clone, d1 (`make final LEVEL=bogra_bme_p4`, then `make signoff
-LEVEL=bogra_bme_p4` in the same clone, run sp1), passed the own checks
-(clock tree, scan shift through all eight chains, four-state reset
-simulation, Vt mix, utilization, accumulator loop) and 27 sign-off checks,
-among them every timing, DRC, LVS and IR check, and failed two: slew (55
-pins over 320 ps on the routed nets from the rankers to the register file)
-and the record (no row for the level yet). Run d2, with repair margins in
-every stage, left 32 slew violations and missed setup by 11.1 ps. The last
-violations now go to a repair stage on the routed database (`make eco
-LEVEL=bogra_bme_p4`). Tried on a copy of run d1's layout, its router
-stopped twice on a pin it could not reach through the kept wires
-(DRT-1231). The third try (run e3) routes every net again and routed
-clean: sign-off's timing checks on it (run se3) read setup +10.7 ps, hold
-+8.3 ps and 3 pins still over the slew limit (worst 358 ps). Both
-failures stand in signoff/pending. runs/bogra_bme_p4/closure.rst records
-the runs, and runs/bogra_bme_p4/floorplan.rst the floorplan and placement
-trials.
+Both levels are signed off. `bogra_bme_p4` took three full runs from a
+fresh clone. Run d1 passed the own checks and every timing, DRC, LVS and IR
+check, and failed slew: 55 pins over 320 ps on the routed nets from the
+rankers to the register file. Run d2, with repair margins in every stage,
+left 32 and missed setup by 11.1 ps. The last violations now go to a
+repair stage on the routed database (`make eco LEVEL=bogra_bme_p4`, the
+last stage of this level). It repairs slew and capacitance 30% inside the
+limits and setup to +10 ps, routes every net again from the kept guides
+(keeping the old wires stopped the router twice, DRT-1231), writes the
+database, extracts it and gives the driver of each pin within 3% of the
+slew limit its SLVT twin. Run d3 (`make final LEVEL=bogra_bme_p4` at commit
+fe36654, then `make signoff LEVEL=bogra_bme_p4` in the same clone) built
+the same netlist as d1. Its first repair lost the router's patches by
+writing the database after extraction and failed routing, DRC and LVS
+(run sp4). The second, at commit 78a5f55, passed: sign-off run sp6
+(`--record`) wrote the level's row, sp5 (the sign-off of that `make
+signoff`) passed with it, and with the row committed sp7 (`make signoff
+LEVEL=bogra_bme_p4`, every stage up to date) and sp8 (`--release`) passed.
+runs/bogra_bme_p4/closure.rst records the runs, and
+runs/bogra_bme_p4/floorplan.rst the floorplan and placement trials.
 
 `bogra_bme` was not rebuilt. No input of its flow stages changed (the stage
 digests of the Makefile are equal for every stage), and a fresh clone at
@@ -109,7 +119,11 @@ passed the own checks and ended with `SIGNOFF PASS bogra_bme: 29 passed`
 (run so9). The shared files that changed for the derivative are the
 Makefile (levels), the own-check scripts (level by name, outputs of
 `bogra_bme` byte-identical), the testbench and model (bench defines and two
-new checks, both levels), and comments of flow/config.mk.
+new checks, both levels), and comments of flow/config.mk. Since so9 the
+Makefile (the derivative's repair stage), scripts/picture.mk (the picture
+of a level with a repair stage) and the new scripts/path_excerpt.py
+changed; none is an input of a `bogra_bme` flow stage, and the stage
+digests at release 1.1 equal run c2's stamps.
 
 The memory macros have typical timing views only, so every path that
 touches them is an estimate, and so is the power and IR drop of the
@@ -139,7 +153,7 @@ for each mode and corner, and the sign-off reports. It then checks the LEF
 against the GDS, the reset feed-through arcs in every Liberty, and the
 SDC's worst slack against the sign-off run's. doc/integration.rst
 describes them, and runs/release.rst records release 1.0's views and the
-trial of the derivative's on run d1.
+views of release 1.1 (run d3, sign-off run sp7).
 
 ## Layout of the repository
 
@@ -169,7 +183,8 @@ KLayout (with its Python module) and Python 3.
 `make signoff` rebuilds `bogra_bme` from a clean checkout (synthesis to
 GDS, about an hour at 8 threads), runs the own checks and then the
 sign-off command. `make signoff LEVEL=bogra_bme_p4` does the same for the
-derivative (about 90 minutes to GDS at 8 threads, then the repair stage).
+derivative (about 90 minutes to GDS at 8 threads, then the repair stage,
+`make eco LEVEL=bogra_bme_p4`, about 65 minutes and 28 GB).
 The test command, which
 CI runs, is:
 
