@@ -14,8 +14,10 @@ FLOW_VARIANT ?= base
 # ---------------------------------------------------------------------------
 # bogra_bme is the three-panel block of release 1.0; bogra_bme_p4 is the
 # four-panel derivative, with its own top (rtl/p4), flow settings
-# (flow/bogra_bme_p4) and work folder. Every target takes LEVEL, for
-# example make signoff LEVEL=bogra_bme_p4.
+# (flow/bogra_bme_p4) and work folder. bogra_bme_p4_1g1 is its 1.1 GHz
+# speed grade: its own top (rtl/p4_1g1), constraints, settings
+# (flow/bogra_bme_p4_1g1) and work folder, and the hooks of bogra_bme_p4.
+# Every target takes LEVEL, for example make signoff LEVEL=bogra_bme_p4.
 LEVEL ?= bogra_bme
 
 ifeq ($(LEVEL),bogra_bme)
@@ -32,16 +34,29 @@ LEVEL_FLOORPLAN = flow/bogra_bme_p4/floorplan.tcl
 LEVEL_PLACE     = flow/bogra_bme_p4/io_placement.tcl flow/bogra_bme_p4/panel_regions.tcl \
                   flow/bogra_bme_p4/panel_regions_release.tcl flow/bogra_bme_p4/pre_detail_place.tcl \
                   flow/bogra_bme_p4/reset_sizing.tcl
+else ifeq ($(LEVEL),bogra_bme_p4_1g1)
+WORK_HOME      ?= build/flow_p4_1g1
+FLOW_CONFIGS    = flow/config.mk flow/bogra_bme_p4/config.mk flow/bogra_bme_p4_1g1/config.mk
+LEVEL_RTL       = $(sort $(wildcard rtl/bme_*.v)) rtl/p4_1g1/bogra_bme_p4_1g1.v
+LEVEL_SDC       = flow/bogra_bme_p4_1g1/flow.sdc constraints/bogra_bme_p4_1g1_func.sdc
+LEVEL_FLOORPLAN = flow/bogra_bme_p4/floorplan.tcl
+LEVEL_PLACE     = flow/bogra_bme_p4/io_placement.tcl flow/bogra_bme_p4/panel_regions.tcl \
+                  flow/bogra_bme_p4/panel_regions_release.tcl flow/bogra_bme_p4/pre_detail_place.tcl \
+                  flow/bogra_bme_p4/reset_sizing.tcl
+LEVEL_ROUTE     = flow/bogra_bme_p4_1g1/pre_global_route.tcl
+LEVEL_ECO       = flow/bogra_bme_p4_1g1/eco.tcl flow/bogra_bme_p4/eco_swap.tcl
 else
-$(error LEVEL is bogra_bme or bogra_bme_p4, not $(LEVEL))
+$(error LEVEL is bogra_bme, bogra_bme_p4 or bogra_bme_p4_1g1, not $(LEVEL))
 endif
+LEVEL_SDC ?= flow/bogra_bme_flow.sdc constraints/bogra_bme_func.sdc
+LEVEL_ECO ?= flow/bogra_bme_p4/eco.tcl flow/bogra_bme_p4/eco_swap.tcl
 FLOW_CONFIG = $(lastword $(FLOW_CONFIGS))
 
-# The last stage: bogra_bme_p4 repairs its routed database (eco)
-ifeq ($(LEVEL),bogra_bme_p4)
-LAST_STAGE = eco
-else
+# The last stage: the four-panel levels repair their routed database (eco)
+ifeq ($(LEVEL),bogra_bme)
 LAST_STAGE = final
+else
+LAST_STAGE = eco
 endif
 
 RESULTS = $(WORK_HOME)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
@@ -65,14 +80,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ---------------------------------------------------------------------------
 # Stage inputs
 # ---------------------------------------------------------------------------
-SDC_INPUTS       = flow/bogra_bme_flow.sdc constraints/bogra_bme_func.sdc
+SDC_INPUTS       = $(LEVEL_SDC)
 SYNTH_INPUTS     = $(LEVEL_RTL) $(SDC_INPUTS)
 FLOORPLAN_INPUTS = $(LEVEL_FLOORPLAN) flow/scan_insert.tcl flow/pdn.tcl $(SDC_INPUTS)
 PLACE_INPUTS     = flow/scan_stitch.tcl $(LEVEL_PLACE) flow/reset_feedthrough.tcl \
                    flow/post_detail_place.tcl
 CTS_INPUTS       = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_arrival.tcl \
                    flow/axi_clock_balance.tcl flow/scan_reorder.tcl $(SDC_INPUTS)
-ROUTE_INPUTS     =
+ROUTE_INPUTS     = $(LEVEL_ROUTE)
 FINAL_INPUTS     = flow/final_rc.tcl flow/final_timing.tcl flow/clock_arrival.tcl
 
 # Sections of the flow settings that each stage reads
@@ -128,9 +143,13 @@ final: route
 # The repair overwrites the final layout, so it works on a copy of the
 # final stage's result (6_pre_eco), taken once for each run of that stage
 # as its stamp tells. It then writes the final report, SPEF, netlist and
-# GDS again.
-ECO_INPUTS   = flow/bogra_bme_p4/eco.tcl flow/bogra_bme_p4/eco_swap.tcl
+# GDS again. The level's repair scripts run in the order listed, each
+# with a log named after it (6_eco, 6_eco_swap).
+ECO_INPUTS   = $(LEVEL_ECO)
 ECO_SECTIONS = $(FINAL_SECTIONS)|Engineering change
+ECO_RUNS     = $(foreach script,$(LEVEL_ECO),\
+                 $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(script) \
+                 RUN_LOG_NAME_STEM=6_$(basename $(notdir $(script))) &&)
 
 .PHONY: eco
 
@@ -139,8 +158,7 @@ eco: final
 	  { cmp -s $(STAMPS)/final.sha $(RESULTS)/6_pre_eco.final.sha || \
 	    { for file in odb spef sdc; do cp $(RESULTS)/6_final.$$file $(RESULTS)/6_pre_eco.$$file || exit 1; done && \
 	      cp $(STAMPS)/final.sha $(RESULTS)/6_pre_eco.final.sha; }; } && \
-	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=flow/bogra_bme_p4/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
-	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=flow/bogra_bme_p4/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap && \
+	  $(ECO_RUNS) \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
 
 # ---------------------------------------------------------------------------
@@ -148,8 +166,16 @@ eco: final
 # ---------------------------------------------------------------------------
 .PHONY: check-floorplan
 
+# The speed grade takes bogra_bme_p4's place at the top, so its ports must
+# sit exactly as in that level's placement.
+ifeq ($(LEVEL),bogra_bme_p4_1g1)
+PIN_REFERENCE = build/flow_p4/results/asap7/bogra_bme_p4/base/3_place.odb
+endif
+
 check-floorplan: place
+	$(if $(PIN_REFERENCE),$(MAKE) --no-print-directory place LEVEL=bogra_bme_p4 &&) \
 	BME_LEVEL=$(LEVEL) BME_CONFIG=$(FLOW_CONFIG) BME_ODB=$(RESULTS)/3_place.odb \
+	  $(if $(PIN_REFERENCE),BME_PIN_REFERENCE=$(PIN_REFERENCE)) \
 	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 
 # ---------------------------------------------------------------------------

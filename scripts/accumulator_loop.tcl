@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] level.tcl]
 
 set odb_file [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results/6_final.odb"}]
 set spef     [expr {[info exists ::env(BME_SPEF)] ? $::env(BME_SPEF) : "$results/6_final.spef"}]
-set sdc_file [expr {[info exists ::env(BME_SDC)] ? $::env(BME_SDC) : "constraints/bogra_bme_func.sdc"}]
+set sdc_file [expr {[info exists ::env(BME_SDC)] ? $::env(BME_SDC) : $func_sdc}]
 set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 if {[catch {

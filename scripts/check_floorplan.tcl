@@ -4,8 +4,9 @@
 # Run from the checkout's root: openroad -no_init -exit this file. BME_LEVEL
 # picks the level and its rules (bogra_bme unless set), BME_CONFIG its flow
 # settings, and BME_ODB the placed database (default: the level's base
-# variant). The floorplan database is read from the same folder. Exits 1
-# on any failure, and on anything that cannot be checked.
+# variant). The floorplan database is read from the same folder. With
+# BME_PIN_REFERENCE, the ports must sit as in that placed database. Exits
+# 1 on any failure, and on anything that cannot be checked.
 
 source [file join [file dirname [info script]] level.tcl]
 
@@ -452,6 +453,41 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$supply_terms > 0 && ![llength $unconnected]}] supply_connect \
   "[llength $unconnected] of $supply_terms instance supply pins off their net [lrange $unconnected 0 5]"
+
+# Pin map of a level that takes another's place at the top: every port on
+# the same layer and at the same box as in BME_PIN_REFERENCE, a placed
+# database of that level.
+if {[info exists ::env(BME_PIN_REFERENCE)]} {
+  set reference_odb $::env(BME_PIN_REFERENCE)
+  if {![file readable $reference_odb]} {
+    stop pin_map "$reference_odb is not readable"
+  }
+  set reference_db [odb::dbDatabase_create]
+  odb::read_db $reference_db $reference_odb
+  set reference_block [[$reference_db getChip] getBlock]
+
+  set reference_pins {}
+  foreach bterm [$reference_block getBTerms] {
+    dict set reference_pins [$bterm getName] [pin_box $bterm]
+  }
+  set moved {}
+  set compared 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    incr compared
+    if {![dict exists $reference_pins $name]} {
+      lappend moved "$name (not in [$reference_block getName])"
+    } elseif {[pin_box $bterm] ne [dict get $reference_pins $name]} {
+      lappend moved "$name ([pin_box $bterm], there [dict get $reference_pins $name])"
+    }
+    dict unset reference_pins $name
+  }
+  dict for {name shape} $reference_pins {
+    lappend moved "$name (only in [$reference_block getName])"
+  }
+  verdict [expr {$compared > 0 && ![llength $moved]}] pin_map \
+    "[llength $moved] of $compared ports differ from [$reference_block getName] [lrange $moved 0 3]"
+}
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -6,22 +6,20 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.status
 
-# Each check's log goes to build/ci; its last lines are printed.
+# Each check's log goes to build/ci and its result to NAME.status; the last
+# lines of the log are printed.
 run_check() {
   local name=$1
   shift
   echo "=== $name: $*"
   if "$@" >"build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "build/ci/$name.status"
     tail -n 3 "build/ci/$name.log"
     echo "=== $name: PASS"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail > "build/ci/$name.status"
     tail -n 40 "build/ci/$name.log"
     echo "=== $name: FAIL"
   fi
@@ -32,37 +30,50 @@ run_check() {
 # ---------------------------------------------------------------------------
 run_check model_selftest python3 tests/test_model.py
 run_check case_files     python3 tests/gen_cases.py --check
+run_check p4_top         scripts/gen_p4_top.sh --check
 
 # ---------------------------------------------------------------------------
-# Function
+# Each level: function, then the flow through placement
 # ---------------------------------------------------------------------------
-run_check function signoff run signoff/bogra_bme.toml -j "${NUM_CORES:-8}" \
-  --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+# The three levels run side by side, each on a share of the cores. The
+# speed grade's RTL is bogra_bme_p4's top under another name (p4_top), so
+# its bench, coverage and mutants are those of bogra_bme_p4, and only its
+# lock and design checks run here.
+jobs=${CI_JOBS:-5}
 
-# Four-panel level
-run_check p4_top      scripts/gen_p4_top.sh --check
-run_check function_p4 signoff run signoff/bogra_bme_p4.toml -j "${NUM_CORES:-8}" \
-  --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_p4
+level_checks() {
+  local level=$1 suffix=$2 groups=$3
+  run_check "function$suffix" signoff run "signoff/$level.toml" -j "$jobs" \
+    --only "$groups" --out "build/signoff/ci_function$suffix"
+  run_check "place$suffix" make place LEVEL="$level" NUM_CORES="$jobs"
+}
+
+level_checks bogra_bme        ""      lock,design,bench,coverage,mutants > build/ci/level.out     2>&1 &
+level_checks bogra_bme_p4     _p4     lock,design,bench,coverage,mutants > build/ci/level_p4.out  2>&1 &
+level_checks bogra_bme_p4_1g1 _p4_1g1 lock,design                        > build/ci/level_1g1.out 2>&1 &
+wait
+cat build/ci/level.out build/ci/level_p4.out build/ci/level_1g1.out
 
 # ---------------------------------------------------------------------------
-# Flow through placement
+# Placed levels: floorplan rules and early sign-off
 # ---------------------------------------------------------------------------
-run_check place           make place
-run_check floorplan_rules make check-floorplan
-run_check early signoff run signoff/bogra_bme.toml -j "${NUM_CORES:-8}" \
-  --early build/flow/results/asap7/bogra_bme/base/3_place.odb --out build/signoff/ci_early
-
-# Four-panel level
-run_check place_p4           make place LEVEL=bogra_bme_p4
-run_check floorplan_rules_p4 make check-floorplan LEVEL=bogra_bme_p4
-run_check early_p4 signoff run signoff/bogra_bme_p4.toml -j "${NUM_CORES:-8}" \
-  --early build/flow_p4/results/asap7/bogra_bme_p4/base/3_place.odb --out build/signoff/ci_early_p4
+# The speed grade's rules compare its pins with bogra_bme_p4's placement.
+for entry in bogra_bme:build/flow: bogra_bme_p4:build/flow_p4:_p4 bogra_bme_p4_1g1:build/flow_p4_1g1:_p4_1g1; do
+  IFS=: read -r level work suffix <<< "$entry"
+  run_check "floorplan_rules$suffix" make check-floorplan LEVEL="$level"
+  run_check "early$suffix" signoff run "signoff/$level.toml" -j "${NUM_CORES:-8}" \
+    --early "$work/results/asap7/$level/base/3_place.odb" --out "build/signoff/ci_early$suffix"
+done
 
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
+expected=15
+passed=$(grep -l '^pass$' build/ci/*.status 2>/dev/null | wc -l)
+failures=$(grep -l '^fail$' build/ci/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
+failed=$(( expected - passed ))
 if [ $failed -gt 0 ]; then
-  echo "failed: ${failures[*]}"
+  echo "failed or not run: ${failures:-none reported}"
 fi
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -20,7 +20,7 @@
 source [file join [file dirname [info script]] level.tcl]
 
 set odb_file [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results/6_final.odb"}]
-set sdc_file [expr {[info exists ::env(BME_SDC)] ? $::env(BME_SDC) : "constraints/bogra_bme_func.sdc"}]
+set sdc_file [expr {[info exists ::env(BME_SDC)] ? $::env(BME_SDC) : $func_sdc}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 

@@ -16,11 +16,18 @@ switch -- $level {
     set work_home   build/flow_p4
     set config_file flow/bogra_bme_p4/config.mk
   }
+  bogra_bme_p4_1g1 {
+    set work_home   build/flow_p4_1g1
+    set config_file flow/bogra_bme_p4_1g1/config.mk
+  }
   default {
-    puts "level: FAIL (BME_LEVEL is bogra_bme or bogra_bme_p4, not '$level')"
+    puts "level: FAIL (BME_LEVEL is bogra_bme, bogra_bme_p4 or bogra_bme_p4_1g1, not '$level')"
     exit 1
   }
 }
+
+# Functional constraints of the level
+set func_sdc [expr {$level eq "bogra_bme_p4_1g1" ? "constraints/bogra_bme_p4_1g1_func.sdc" : "constraints/bogra_bme_func.sdc"}]
 
 if {[info exists ::env(BME_CONFIG)]} {
   set config_file $::env(BME_CONFIG)

@@ -16,7 +16,8 @@ level=${BME_LEVEL:-bogra_bme}
 case $level in
   bogra_bme)    work_home=build/flow ;;
   bogra_bme_p4) work_home=build/flow_p4 ;;
-  *)            fail "BME_LEVEL is bogra_bme or bogra_bme_p4, not '$level'" ;;
+  bogra_bme_p4_1g1) work_home=build/flow_p4_1g1 ;;
+  *)            fail "BME_LEVEL is bogra_bme, bogra_bme_p4 or bogra_bme_p4_1g1, not '$level'" ;;
 esac
 netlist=${1:-${BME_NETLIST:-$work_home/results/asap7/$level/base/6_final.v}}
 work=${BME_CHECK_DIR:-build/checks}/reset_xsim

@@ -1,0 +1,56 @@
+# ===========================================================================
+# config.mk : OpenROAD flow settings of bogra_bme_p4_1g1
+# ===========================================================================
+# The 1.1 GHz speed grade takes every setting of bogra_bme_p4 (its
+# floorplan, pin placement and hooks) and changes only what follows.
+
+include flow/bogra_bme_p4/config.mk
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+# The top is rtl/bogra_bme.v at PANELS = 4 under the level's name, written
+# by scripts/gen_p4_top.sh. Clocks of 0.909 and 1.818 ns.
+export DESIGN_NAME            = bogra_bme_p4_1g1
+export DESIGN_NICKNAME        = bogra_bme_p4_1g1
+export VERILOG_FILES          = $(sort $(wildcard rtl/bme_*.v)) rtl/p4_1g1/bogra_bme_p4_1g1.v
+export SDC_FILE               = flow/bogra_bme_p4_1g1/flow.sdc
+export BME_FLOW_SDC           = flow/bogra_bme_p4_1g1/flow.sdc
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# ABC buffers high-fanout nets as chains: in run d3 the ranker's pair_first
+# drove eight BUFx2 in series, each with ten loads (-84.6 ps at 0.909 ns on
+# d3's layout). Every buffer from synthesis is removed before placement,
+# so that repair_design buffers such nets as trees, by location.
+export REMOVE_ABC_BUFFERS     = 1
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# The result nets from the rankers to the register file run about 100 um
+# side by side on M5 and M7. Extraction read up to 1.8 times the global
+# route's load on them in run d3 (res_intf[169]: 17.3 fF estimated, 27.6
+# fF extracted, on the layers of its guides), which is coupling within the
+# bus. Those longer than BME_RESULT_NDR_LENGTH um get twice the spacing
+# before global routing (flow/bogra_bme_p4_1g1/pre_global_route.tcl).
+export BME_RESULT_NDR_LENGTH  = 40
+export PRE_GLOBAL_ROUTE_TCL   = flow/bogra_bme_p4_1g1/pre_global_route.tcl
+
+# ---------------------------------------------------------------------------
+# Engineering change
+# ---------------------------------------------------------------------------
+# The routed database is repaired for slew, setup and then hold
+# (flow/bogra_bme_p4_1g1/eco.tcl), with the margins of bogra_bme_p4 and
+# the hold margin of the flow. New and resized cells keep BME_ECO_PADDING
+# free sites on each side, so that the router finds access to the pins
+# beside them, and a pin still without access gets the nets around it
+# routed again, up to BME_ECO_RETRIES times.
+export BME_ECO_PADDING        = 1
+export BME_ECO_RETRIES        = 3
