@@ -199,7 +199,12 @@ CHECK_HOME     ?= build/checks$(LEVEL_FOLDER)
 CHECK_OPENROAD  = BME_LEVEL=$(LEVEL) openroad -no_init -threads 4 -exit
 CHECK_SHELL     = BME_LEVEL=$(LEVEL) BME_CHECK_DIR=$(CHECK_HOME)
 
-.PHONY: check-clock check-scan check-reset check-vt check-utilization check-loop own-checks
+.PHONY: check-clock check-scan check-reset check-vt check-utilization check-loop check-select own-checks
+
+# The speed grade also holds each ranker's pair_first to a fan-out tree of
+# at most four repeaters in series (bogra_bme_p4's synthesis built a chain
+# of ten).
+OWN_CHECKS = clock scan reset vt utilization loop $(if $(filter bogra_bme_p4_1g1,$(LEVEL)),select)
 
 check-clock: $(LAST_STAGE)
 	BME_ODB=$(RESULTS)/6_final.odb BME_SPEF=$(RESULTS)/6_final.spef $(CHECK_OPENROAD) scripts/clock_tree.tcl
@@ -218,6 +223,9 @@ check-utilization: $(LAST_STAGE)
 
 check-loop: $(LAST_STAGE)
 	BME_ODB=$(RESULTS)/6_final.odb BME_SPEF=$(RESULTS)/6_final.spef $(CHECK_OPENROAD) scripts/accumulator_loop.tcl
+
+check-select: $(LAST_STAGE)
+	BME_ODB=$(RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/select_tree.tcl
 
 # Hold repair buffers by endpoint class, on any stage's database after the
 # clock tree (HOLD_ODB=4_cts.odb, 5_1_grt.odb or 6_final.odb).
@@ -246,7 +254,7 @@ loop-report: $(LAST_STAGE)
 
 own-checks: $(LAST_STAGE)
 	@failed=""; \
-	for check in clock scan reset vt utilization loop; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL ($${failed# })"; exit 1; fi; \

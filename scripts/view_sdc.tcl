@@ -20,7 +20,7 @@ read_spef $::env(BME_SPEF)
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(BME_ROOT)
-source constraints/bogra_bme_$mode.sdc
+source $::env(BME_MODE_SDC)
 cd $here
 
 foreach clock [all_clocks] {

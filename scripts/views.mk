@@ -97,10 +97,15 @@ $(VIEWS)/$(LEVEL).lef: $(VIEW_RESULTS)/6_final.odb scripts/view_lef.tcl
 # Constraints of each mode and corner, with the port budgets resolved on
 # the final layout. The func SDC without driving cells or case analysis
 # also goes to the timing model.
+# The speed grade has functional constraints of its own.
+VIEW_FUNC_SDC  = $(if $(filter bogra_bme_p4_1g1,$(LEVEL)),constraints/bogra_bme_p4_1g1_func.sdc,constraints/bogra_bme_func.sdc)
+VIEW_SHIFT_SDC = constraints/bogra_bme_shift.sdc
+view_mode_sdc  = $(if $(filter func,$(call view_mode,$(1))),$(VIEW_FUNC_SDC),$(VIEW_SHIFT_SDC))
+
 $(VIEWS)/$(LEVEL)_%.sdc: $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef $(VIEW_SEQ) \
-                          constraints/bogra_bme_func.sdc constraints/bogra_bme_shift.sdc \
-                          scripts/view_sdc.tcl scripts/view_sdc.py
+                          $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC) scripts/view_sdc.tcl scripts/view_sdc.py
 	BME_MODE=$(call view_mode,$*) BME_CORNER=$(call view_corner,$*) BME_RAW=$(VIEW_WORK)/timer_$* \
+	BME_MODE_SDC=$(call view_mode_sdc,$*) \
 	BME_LIBS='$(strip $(call view_libs,$(call view_corner,$*)))' BME_ROOT=$(CURDIR) \
 	BME_ODB=$(VIEW_RESULTS)/6_final.odb BME_SPEF=$(VIEW_RESULTS)/6_final.spef \
 	  $(VIEW_OPENROAD) scripts/view_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 \
