@@ -35,17 +35,19 @@ run_check p4_top         scripts/gen_p4_top.sh --check
 # ---------------------------------------------------------------------------
 # Each level: function, then the flow through placement
 # ---------------------------------------------------------------------------
-# The three levels run side by side, each on a share of the cores. The
-# speed grade's RTL is bogra_bme_p4's top under another name (p4_top), so
-# its bench, coverage and mutants are those of bogra_bme_p4, and only its
-# lock and design checks run here.
+# The three levels run side by side, each sign-off run on a share of the
+# cores. Placement keeps the flow's thread count, since its result can
+# differ with it and the speed grade's pins are compared with bogra_bme_p4's
+# placement. The speed grade's RTL is bogra_bme_p4's top under another
+# name (p4_top), so its bench, coverage and mutants are those of
+# bogra_bme_p4, and only its lock and design checks run here.
 jobs=${CI_JOBS:-5}
 
 level_checks() {
   local level=$1 suffix=$2 groups=$3
   run_check "function$suffix" signoff run "signoff/$level.toml" -j "$jobs" \
     --only "$groups" --out "build/signoff/ci_function$suffix"
-  run_check "place$suffix" make place LEVEL="$level" NUM_CORES="$jobs"
+  run_check "place$suffix" make place LEVEL="$level"
 }
 
 level_checks bogra_bme        ""      lock,design,bench,coverage,mutants > build/ci/level.out     2>&1 &
