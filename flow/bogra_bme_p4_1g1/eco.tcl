@@ -139,8 +139,10 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -dro
   if {![regexp {DRT-1231} $message] || $blocked eq ""} {
     error $message
   }
-  set blocked [string map {\\ ""} $blocked]
   set inst [$block findInst $blocked]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $blocked]]
+  }
   if {$inst eq "NULL"} {
     error "ECO: no instance $blocked named by the router"
   }
