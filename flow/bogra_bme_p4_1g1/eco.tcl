@@ -107,9 +107,95 @@ proc nets_of {insts} {
   return $nets
 }
 
+# Nets whose M2 or M3 wires pass over a new or resized cell block the
+# access to its pins, so the router rips them up. Their far pins then have
+# no access point, since the router's pin access covers only the cells of
+# nets that it was given (DRT-1231 on a flop that no change touched, run
+# e5). These nets are routed again from the start.
+proc nets_over {block boxes} {
+  set bin [ord::microns_to_dbu 2]
+  set grid {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+        dict lappend grid "$bx,$by" $box
+      }
+    }
+  }
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $decoder begin [$net getWire]
+    set previous {}
+    set hit 0
+    while {!$hit} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+        if {$opcode != $odb::dbWireDecoder_VIA && $opcode != $odb::dbWireDecoder_TECH_VIA} {
+          set previous {}
+        }
+        continue
+      }
+      set layer [[$decoder getLayer] getName]
+      lassign [$decoder getPoint] x y
+      if {$layer ni {M2 M3}} {
+        set previous [list $x $y]
+        continue
+      }
+      lassign [expr {[llength $previous] ? $previous : [list $x $y]}] px py
+      set sx1 [expr {min($x, $px)}]
+      set sx2 [expr {max($x, $px)}]
+      set sy1 [expr {min($y, $py)}]
+      set sy2 [expr {max($y, $py)}]
+      for {set bx [expr {$sx1 / $bin}]} {$bx <= $sx2 / $bin && !$hit} {incr bx} {
+        for {set by [expr {$sy1 / $bin}]} {$by <= $sy2 / $bin && !$hit} {incr by} {
+          if {![dict exists $grid "$bx,$by"]} {
+            continue
+          }
+          foreach box [dict get $grid "$bx,$by"] {
+            lassign $box x1 y1 x2 y2
+            if {$sx1 <= $x2 && $x1 <= $sx2 && $sy1 <= $y2 && $y1 <= $sy2} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      set previous [list $x $y]
+    }
+    if {$hit} {
+      dict set found [$net getName] $net
+    }
+  }
+  return $found
+}
+
 set nets [nets_of $changed]
+set margin [ord::microns_to_dbu 0.1]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set over [nets_over $block $boxes]
+set crossing 0
+dict for {name net} $over {
+  if {![dict exists $nets $name]} {
+    dict set nets $name $net
+    incr crossing
+  }
+}
 destroy_wires $nets
-utl::report [format "ECO: %d cells new or resized, %d nets routed again" [llength $changed] [dict size $nets]]
+utl::report [format "ECO: %d cells new or resized, %d nets routed again, %d of them only passing over those cells" \
+  [llength $changed] [dict size $nets] $crossing]
 
 global_route -end_incremental
 
