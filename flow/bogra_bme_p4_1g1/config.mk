@@ -48,10 +48,11 @@ export PRE_IO_PLACEMENT_TCL   = flow/bogra_bme_p4_1g1/pins.tcl
 # side by side on M5 and M7. Extraction read up to 1.8 times the global
 # route's load on them in run d3 (res_intf[169]: 17.3 fF estimated, 27.6
 # fF extracted, on the layers of its guides), which is coupling within the
-# bus. Those longer than BME_RESULT_NDR_LENGTH um get twice the spacing
-# before global routing (flow/bogra_bme_p4_1g1/pre_global_route.tcl).
+# bus. Those longer than BME_RESULT_NDR_LENGTH um get twice the spacing on
+# M4 to M7 after global routing, before the detailed router
+# (flow/bogra_bme_p4_1g1/pre_detail_route.tcl).
 export BME_RESULT_NDR_LENGTH  = 40
-export PRE_GLOBAL_ROUTE_TCL   = flow/bogra_bme_p4_1g1/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL   = flow/bogra_bme_p4_1g1/pre_detail_route.tcl
 
 # ---------------------------------------------------------------------------
 # Engineering change

@@ -1,5 +1,5 @@
 # ===========================================================================
-# pre_global_route.tcl : spacing rule for the long result nets
+# pre_detail_route.tcl : spacing rule for the long result nets
 # ===========================================================================
 
 set block [ord::get_db_block]
@@ -7,9 +7,14 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 # Rule
 # ---------------------------------------------------------------------------
-# Twice the minimum spacing on M2 to M7, at the default width.
+# Twice the minimum spacing on M4 to M7, where the nets run, at the default
+# width. Given before global routing and on M2 and M3 too (run h1's first
+# route), the rule moved the nets from M5 and M7 down to M3, where the
+# router's first pass took three times as long. Given after global routing,
+# it leaves the layers of the guides and the pin access as they were.
 create_ndr -name result_spacing \
-  -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+  -width   {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 
 # ---------------------------------------------------------------------------
 # Result nets
@@ -44,7 +49,7 @@ foreach net [$block getNets] {
     incr assigned
   }
 }
-puts "pre_global_route: result_spacing on $assigned nets longer than $::env(BME_RESULT_NDR_LENGTH) um"
+puts "pre_detail_route: result_spacing on $assigned nets longer than $::env(BME_RESULT_NDR_LENGTH) um"
 if {!$assigned} {
   error "no result net from a ranker into the register file was found"
 }
