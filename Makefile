@@ -201,9 +201,10 @@ CHECK_SHELL     = BME_LEVEL=$(LEVEL) BME_CHECK_DIR=$(CHECK_HOME)
 
 .PHONY: check-clock check-scan check-reset check-vt check-utilization check-loop check-select own-checks
 
-# The speed grade also holds each ranker's pair_first to a fan-out tree of
-# at most four repeaters in series (bogra_bme_p4's synthesis built a chain
-# of ten).
+# The speed grade also holds the netlist that placement starts from (the
+# synthesized one, its buffers removed) to at most four repeaters in series
+# from each ranker's pair_first; bogra_bme_p4's synthesis built a chain of
+# ten. Later repair adds its own buffers, which the timing checks judge.
 OWN_CHECKS = clock scan reset vt utilization loop $(if $(filter bogra_bme_p4_1g1,$(LEVEL)),select)
 
 check-clock: $(LAST_STAGE)
@@ -224,8 +225,8 @@ check-utilization: $(LAST_STAGE)
 check-loop: $(LAST_STAGE)
 	BME_ODB=$(RESULTS)/6_final.odb BME_SPEF=$(RESULTS)/6_final.spef $(CHECK_OPENROAD) scripts/accumulator_loop.tcl
 
-check-select: $(LAST_STAGE)
-	BME_ODB=$(RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/select_tree.tcl
+check-select: floorplan
+	BME_ODB=$(RESULTS)/2_floorplan.odb $(CHECK_OPENROAD) scripts/select_tree.tcl
 
 # Hold repair buffers by endpoint class, on any stage's database after the
 # clock tree (HOLD_ODB=4_cts.odb, 5_1_grt.odb or 6_final.odb).

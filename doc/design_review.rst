@@ -123,3 +123,50 @@ D7     Long ranker-to-register-file nets       medium    Repair stage on the rou
                                                          within 3% of the limit; margins in every    worst 284 ps, setup +6.4 ps
                                                          stage (run d2) did not serve                (sp7)
 =====  ======================================  ========  ==========================================  ==================================
+
+4. Speed grade at 1.1 GHz
+=========================
+
+The plan of the speed grade ``bogra_bme_p4_1g1`` was read against the
+statement of work and the sign-off records of ``bogra_bme_p4`` before any
+run. Its four findings are listed below as G1 to G4, each with the run that
+covers it.
+
+=====  ======================================  ========  ==========================================  ==================================
+No.    Failing case                            Severity  Fix                                         Covered by
+=====  ======================================  ========  ==========================================  ==================================
+G1     A copy of the ranker's select register  high      The chain is removed in the flow: every     Own check ``select_tree.tcl``: d3
+       written in the RTL is merged back by                buffer from synthesis goes before           depth 10 (FAIL), h1 depth 1
+       synthesis, which then builds the same               placement, and placement's repair         (PASS); no RTL change, so the
+       chain of eight BUFx2                                buffers the select by location              other levels are not rebuilt
+G2     An AXI clock of 500 MHz against a       high      The AXI clock is half the core clock,       Speed grade SDC and views at
+       1.1 GHz core meets its edges at a                   550 MHz, in the constraints, the            1.818 ns; specification section
+       drifting phase                                      specification and the integration notes     11.1, integration notes section 9
+G3     Paths over one AXI cycle lose 182 ps,   high      d3's layout timed at 0.909 ns first, and    runs/bogra_bme_p4_1g1/
+       and d3's reports show five paths a                  every failing endpoint listed by class      failing_endpoints.txt (run s3):
+       group                                               and clock pair                              54 endpoints, none in the AXI
+                                                                                                       domain
+G4     Setup repair after routing speeds up    medium    The repair stage repairs hold to the 15 ps  Trial e5 on d3's layout: hold
+       short hops and erodes hold                          margin after setup, and times hold at FF    +7.8 to +15.0 ps before routing;
+                                                           again after its SLVT swaps                  h1's repair stage not yet run
+=====  ======================================  ========  ==========================================  ==================================
+
+The timing classes of ``bogra_bme_p4`` at 0.909 ns are listed below, each
+with its cause, its fix and the run that measured it.
+
+=====  ======================================  ========  ==========================================  ==================================
+No.    Class                                   Severity  Fix                                         Covered by
+=====  ======================================  ========  ==========================================  ==================================
+T1     Ranker ``pair_first`` to ``beam_sig``   high      As G1                                       s3: -84.6 ps over 49 endpoints;
+       through a chain of ten repeaters                                                                h1 at global route: +1.6 to
+                                                                                                       +64.5 ps by panel
+T2     Result nets to the register file over   medium    Twice the minimum spacing on M4 to M7 for   d3: extracted load up to 1.8
+       the slew limit once routed, from                    the 702 result nets over 40 um, after       times the estimate (27.6 against
+       coupling within their bus                           global routing                              17.3 fF); h1 not yet routed
+T3     The repair on the routed database       medium    Only the nets of new and resized cells,     e5 and e6: DRT-1231; e7 and h1
+       routed every net again, since routing               and the nets over those cells, are          not run to the end
+       only the changed nets stopped on                    routed again
+       DRT-1231
+T4     Accumulator loop, reset into the        low       None needed                                 s3: +89.9 ps (loop), +57.4 ps
+       register file and the AXI domain                                                                (reset); h1 not yet routed
+=====  ======================================  ========  ==========================================  ==================================

@@ -229,3 +229,38 @@ sp7). With the assumed 6 ps for flat timing at a chip top, 3.4 ps of the
 margin is left. The static IR drop is 0.93% (6.5 mV) on VDD and
 0.91% on VSS (run sp7) with the workload's 86.7 mW, 68.1 mW of
 it in the macros.
+
+9. Speed grade at 1.1 GHz
+=========================
+
+The speed grade ``bogra_bme_p4_1g1`` is ``bogra_bme_p4`` closed at
+1.1 GHz, delivered the same way with ``make views LEVEL=bogra_bme_p4_1g1``
+into ``build/views/bogra_bme_p4_1g1/``. Every view carries the cell name
+``bogra_bme_p4_1g1``, so the two grades can never be mixed up in a
+library. Its ports, pin places, outline, registers, test mode, port
+budgets and feed-through arcs are those of section 8, and its results
+come on the same cycles, so it can replace ``bogra_bme_p4`` at the top
+with no other change than its clocks, listed below.
+
+=============  ======================  =======================================
+Clock          Period                  Requirement on the clock controller
+=============  ======================  =======================================
+``core_clk``   0.909 ns (1.1 GHz)      as for ``bogra_bme_p4``
+``axi_clk``    1.818 ns (550 MHz)      ``core_clk`` divided by two, rising
+                                       edges on rising edges of ``core_clk``
+=============  ======================  =======================================
+
+The statement of work puts the AXI4-Lite clock at 500 MHz. Against a
+1.1 GHz core that clock would meet the core's edges at a drifting phase,
+and the macro has no synchronizer between the domains, so the speed grade
+needs its AXI clock at exactly half the core clock.
+
+The outside delays stay at their values in ps, so the reset feed-throughs
+keep less inside, as listed below.
+
+===================================  ===========  ===========  =============
+Path                                 Before (in)  After (out)  Inside budget
+===================================  ===========  ===========  =============
+``core_rst_n`` to ``desc_ready``     150 ps       450 ps       279 ps
+``axi_rst_n`` to ``s_axil_*ready``   300 ps       900 ps       588 ps
+===================================  ===========  ===========  =============

@@ -560,3 +560,70 @@ Clock insertion and skew          350 ps and 80 ps at SS                        
 Vt mix                            SLVT at most 25% of cells                       2.74% (d3)
 Static IR drop                    3% per rail                                     0.93% (sp7)
 ================================  ==============================================  ==================================
+
+11. Speed grade at 1.1 GHz
+==========================
+
+The level ``bogra_bme_p4_1g1`` is ``bogra_bme_p4`` closed at 1.1 GHz. It
+is the same block cycle for cycle, with the same ports, pin places,
+outline, registers, result timing (153 to 158 cycles) and ``ID`` value,
+so it can take ``bogra_bme_p4``'s place at the top. Its top is the same
+RTL at ``PANELS`` = 4 under the module name ``bogra_bme_p4_1g1``, so that
+no view of the two grades shares a cell name. The interface specification
+applies unchanged.
+
+11.1 Clocks
+-----------
+
+The clocks of the speed grade are listed below. ``axi_clk`` stays at half
+the core clock with aligned rising edges, because the block has no
+synchronizer between the domains, so the AXI4-Lite clock runs at 550 MHz
+and not at 500 MHz.
+
+=============  ===========  ======================  ===============================
+Clock          Port         Functional              Scan shift
+=============  ===========  ======================  ===============================
+``core_clk``   core_clk     0.909 ns (1.1 GHz)      10 ns
+``axi_clk``    axi_clk      1.818 ns (550 MHz)      10 ns, in phase with core_clk
+=============  ===========  ======================  ===============================
+
+Uncertainty, derates, modes, resets and their minimum lengths are those of
+section 6. The outside delays of every port stay at their values in ps,
+so they take a larger share of the period.
+
+11.2 Inside budgets
+-------------------
+
+The budgets inside the macro follow from the period less the outside
+delays and the 30 ps of setup uncertainty, as listed below.
+
+===================================  ===========  ===========  =============
+Path                                 Before (in)  After (out)  Inside budget
+===================================  ===========  ===========  =============
+``core_rst_n`` to ``desc_ready``     150 ps       450 ps       279 ps
+``axi_rst_n`` to ``s_axil_*ready``   300 ps       900 ps       588 ps
+Stream to its first register         400 ps                    479 ps
+Descriptor to its first register     450 ps                    429 ps
+Outputs ``desc_ready``, ``irq``                   450 ps       429 ps
+AXI4-Lite inputs and outputs         900 ps       900 ps       888 ps
+===================================  ===========  ===========  =============
+
+11.3 Flow differences
+---------------------
+
+The speed grade uses the floorplan, pin regions, power grid, clock tree,
+scan and reset hooks of ``bogra_bme_p4``, with these differences:
+
+- Every buffer from synthesis is removed before placement, and
+  ``repair_design`` buffers high-fanout nets as trees by location.
+- Every port is fixed at the place it has in ``bogra_bme_p4`` before the
+  pin placer runs.
+- The result nets from the rankers to the register file that are longer
+  than 40 um get twice the minimum spacing on M4 to M7 after global
+  routing, which keeps the coupling within their bus near the estimate.
+- The repair stage on the routed database repairs slew, setup and then
+  hold to the 15 ps margin, and routes again only the nets of new and
+  resized cells and the nets whose wires pass over them.
+- The macros' power for IR analysis is 2.75 mW for each accumulator macro
+  and 1.32 mW for the sequence store, the figures at 1.0 GHz scaled with
+  the clock, since the macros' power is dynamic.

@@ -65,6 +65,16 @@ sp5 (sign-off of d3)      4        eco     +6.4        0          +9.4       n/a
 sp6 (record of d3)        4        eco     +6.4        0          +9.4       n/a       0      SIGNOFF PASS, record written
 sp7 (sign-off of d3)      4        eco     +6.4        0          +9.4       n/a       0      SIGNOFF PASS, 29 checks
 sp8 (release, d3)         4        eco     +6.4        0          +9.4       n/a       0      SIGNOFF PASS, release bars
+s3 (d3 at 0.909 ns)       4        eco     -84.6       -2075.0    n/a        n/a       n/a    54 failing endpoints
+sg1 (1g1, bench)          4        synth   n/a         n/a        n/a        n/a       n/a    lock, design, bench pass
+g1 (bogra_bme_p4_1g1)     4        grt     -3.1        -12.2      n/a        0         n/a    373 of 422 pins moved
+g2 (g1, pins fixed)       4        place   n/a         n/a        n/a        n/a       n/a    stopped, h1 took over
+e5 (repair of d3, 0.909)  4        eco     +10.5       0          +15.0      n/a       n/a    stopped, DRT-1231
+e6 (e5, pin_access)       4        eco     n/a         n/a        n/a        n/a       n/a    stopped, DRT-1231
+e7 (e5, nets over cells)  4        eco     n/a         n/a        n/a        n/a       n/a    stopped: memory, beside h1
+h1 (1g1, clean)           4        cts     -15.3       -64.8      +14.1      n/a       n/a    2,667 hold buffers
+h1, first route           4        grt     -1.7        -2.3       n/a        0         n/a    stopped in detailed route
+h1, second route          4        grt     -1.9        -2.6       +15.0      0         n/a    80 more hold buffers
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
@@ -77,6 +87,13 @@ LEVEL=bogra_bme_p4`` in the same clone, with its repair stage); two
 further clones were stopped during placement, once c1's sign-off had shown
 a fault in the new placement hook and once to raise the hold margin, and
 decided nothing.
+
+Runs s3 to h1 are those of the 1.1 GHz speed grade ``bogra_bme_p4_1g1``,
+recorded in runs/bogra_bme_p4_1g1/closure.rst. Its figures are at 0.909 ns
+(s3 times run d3's layout with the speed grade's constraints). Run h1
+started from a fresh clone with an empty build folder at commit 4f8030b;
+its route stage ran again at commit 4f9e6f1 with the spacing rule of the
+result nets moved after global routing.
 
 Release 1.0 is commit c570a61, with the layout of run c2 and sign-off runs
 so7 and so8 (release.rst). Release 1.1 is commit 32aa076, which adds the

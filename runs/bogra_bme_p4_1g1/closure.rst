@@ -1,0 +1,221 @@
+.. ===========================================================================
+.. closure.rst : closure of the speed grade bogra_bme_p4_1g1
+.. ===========================================================================
+
+===========================================================
+Run record: closure of bogra_bme_p4_1g1 at 1.1 GHz
+===========================================================
+
+The speed grade was closed in one run from a fresh clone, h1, after the
+trials below. Each timing class of ``bogra_bme_p4`` at 0.909 ns was traced
+to its cause on run d3's layout first, and fixed there or in the flow.
+
+===========  ================================================================
+Run          What it decided
+===========  ================================================================
+s3           d3's final database and sign-off parasitics timed at 0.909 ns:
+             the list of failing endpoints (section 1)
+g1           First flow run of the level, to global route: the select tree
+             and the spacing rule work, and the pin placer moved 373 of the
+             422 ports (section 3). Stopped after global route
+g2           g1 with the pins fixed, from placement. Stopped in placement
+             once h1 started from a fresh clone with the same inputs
+e5           Repair stage on d3's layout at 0.909 ns: setup and hold
+             repaired, routing stopped on DRT-1231 (section 5)
+e6           e5's database with ``pin_access`` before routing: the same
+             DRT-1231
+e7           e5 with the nets over changed cells routed again: no error in
+             the first half of the router's first pass, then stopped to keep
+             memory for h1, so it decided nothing
+h1           ``make final LEVEL=bogra_bme_p4_1g1`` from a fresh clone at
+             commit 4f8030b, then ``make signoff`` in the same clone
+===========  ================================================================
+
+1. Failing endpoints at 0.909 ns
+================================
+
+Run s3 timed run d3's final database with the SS parasitics of its sign-off
+run sp7 and the speed grade's constraints, at SS with propagated clocks
+(``scripts/failing_endpoints.tcl``). Only 54 endpoints fail, all in
+``core_clk``, in three classes::
+
+    tns max -2075.0
+    wns max -84.6
+    core_clk>core_clk  g_panel.u_ranker -> g_panel.u_ranker     49  -84.6
+    core_clk>core_clk  ...u_lane.u_square_q -> ...u_square_q     4  -10.3
+    core_clk>core_clk  u_sequencer -> u_sequencer                1   -1.0
+
+The worst path of each clock pair is listed below. No path that ends in
+the AXI domain or starts there fails.
+
+=====================  ===========  ==================================================
+Clock pair             Worst slack  Path
+=====================  ===========  ==================================================
+core_clk to core_clk   -84.6 ps     ranker ``pair_first`` to ``beam_sig[6]``
+core_clk to axi_clk    +57.4 ps     ``core_rst_n`` to the register file's read data
+axi_clk to core_clk    +183.0 ps    register file to ``scan_out[7]``
+axi_clk to axi_clk     +463.1 ps    ``axi_rst_n`` to ``s_axil_arready``
+=====================  ===========  ==================================================
+
+The accumulator loop on the same layout at 0.909 ns kept +89.9 ps over its
+256 endpoints. The whole list is runs/bogra_bme_p4_1g1/failing_endpoints.txt.
+
+2. Ranker select
+================
+
+The class of 49 endpoints starts at each ranker's ``pair_first``, which
+selects 272 bits of the compare-and-swap muxes. In run d3 its inverted
+output fed a chain of eight BUFx2, each driving ten mux selects and the
+next buffer, so the last loads saw ten buffer delays::
+
+    g_panel[0].u_ranker/_3561_/Y (BUFx2)   fanout 10   16.5 fF   66.9 ps
+    ...
+    g_panel[0].u_ranker/_3893_/Y (BUFx2)   fanout 10   25.2 fF   95.3 ps
+    slack -84.6 ps at 0.909 ns (+6.4 ps at 1.0 GHz)
+
+The chain is already in the floorplan database of ``bogra_bme_p4``, so
+synthesis built it: ABC's ``buffer`` step in the flow's speed script
+buffers a high-fanout net as a chain. No repair rebuilt it. The
+floorplan's timing repair ran before wires existed and found the path
+met; ``repair_design`` saw each BUFx2 within the slew, capacitance and
+fanout limits (slews of 95 to 166 ps against 320); ``repair_timing`` only
+works on endpoints that fail, and at 1.0 GHz the path met by 6.4 ps.
+
+The speed grade removes every buffer from synthesis before placement
+(``REMOVE_ABC_BUFFERS``, 4,604 buffers), so that placement's
+``repair_design`` buffers the select by location. No RTL changed, so no
+register was duplicated and the other two levels are untouched.
+``scripts/select_tree.tcl`` counts the repeaters in series from each
+``pair_first`` to its loads and fails over four. As an own check of the
+level (``make check-select``) it reads the netlist that placement starts
+from, the synthesized one with its buffers removed.
+
+==========================  ========  ==========  ======  ====================
+Database                    Loads     Repeaters   Depth   Result
+==========================  ========  ==========  ======  ====================
+d3, floorplan               272       31          10      FAIL
+d3, final                   273       31 to 32    10      FAIL
+g1, floorplan               272       1           1       PASS
+g1, placed                  273       6           2 to 4  PASS
+h1, global route            273       6 to 7      4 to 5  FAIL (panel 2)
+==========================  ========  ==========  ======  ====================
+
+``repair_design`` does not build a balanced tree either. Along the select
+net it puts BUFx24 buffers (``load_slew`` and ``wire``), each of which
+drives 40 to 50 selects and the next buffer. The chain is short and
+strong: at global route in h1 the class kept +5.6, +35.9, +1.6 and
++64.5 ps in panels 0 to 3 at 0.909 ns, against -84.6 ps on d3's layout
+(estimated from h1's global route, at SS). A balanced select tree was not
+built; it would need buffering of its own after placement.
+
+3. Pins
+=======
+
+The pin placer orders each region's pins by the placed logic, so run g1
+put 373 of its 422 ports (supply pins included) at other places than
+``bogra_bme_p4``, although the regions were the same. The floorplan check
+compares the level's ports with ``bogra_bme_p4``'s placed database and
+failed::
+
+    FAIL  pin_map  373 of 422 ports differ from bogra_bme_p4 {core_clk ({3.792 0.0 3.816 0.084} M5 5,
+          there {3.312 0.0 3.336 0.084} M5 5)} ...
+
+Every port is now fixed before the pin placer runs, at the place that it
+has in ``bogra_bme_p4``: flow/bogra_bme_p4_1g1/pins.tcl holds the
+``place_pin`` commands of that level's pin placement and is written from
+it by scripts/gen_pin_placement.sh. The pin placer then places none. On
+g1's placement this put every pin where run d3 has it.
+
+4. Result nets to the register file
+===================================
+
+In run d1, 55 pins on nets from the rankers to the register file ended
+between 322 and 370 ps after routing. Run d3's global route and final
+extraction (before its repair stage) show why, for the nets named
+``res_sig``, ``res_intf``, ``res_beam`` and ``res_valid``
+(``scripts/net_estimate.tcl``, runs/bogra_bme_p4_1g1/result_nets_d3.txt).
+The routes follow their guides: ``res_intf[169]`` has 96.3 um on M7 in its
+guides and 95.5 um routed, ``res_sig[277]`` 107.2 and 106.2 um on M5. Over
+all 1,232 nets the extracted load is 1.04 times the estimate, but on the
+twenty worst it is 1.3 to 1.8 times::
+
+    net              est_fF  ext_fF  est_slew  ext_slew
+    res_sig[238]       20.2    26.7     263.6     369.8
+    res_intf[169]      17.3    27.6     220.3     365.9
+    res_sig[307]       16.4    27.7     209.6     365.3
+
+The wire is neither longer nor on another layer than estimated, so the
+excess is capacitance that the estimate leaves out: the coupling between
+neighbours in a bus of about 700 parallel wires over 100 um. (The record of
+run d1 put the cause in M2 and M3 wiring; d3's routes show otherwise.)
+
+The speed grade gives each result net longer than 40 um from a ranker
+into the register file twice the minimum spacing on M4 to M7, after global
+routing and before the detailed router (flow/bogra_bme_p4_1g1/
+pre_detail_route.tcl). The first version gave the rule before global
+routing and on M2 and M3 as well (702 nets in run h1's first route). The
+global router then moved the nets down to M3, and the detailed router's
+first pass took 50 minutes against 14 in d3, with about 40,000 violations
+at 80% of it. That route was stopped. Guide area of the ``res_*`` nets by
+layer, in um2 (route.guide):
+
+============  ========  ========  ========  ========  ========
+Run           M3        M4        M5        M6        M7
+============  ========  ========  ========  ========  ========
+d3            9,212     1,271     18,426    551       7,470
+h1, first     27,436    685       6,362     99        507
+============  ========  ========  ========  ========  ========
+
+5. Repair on the routed database
+================================
+
+The speed grade's repair stage (flow/bogra_bme_p4_1g1/eco.tcl, ``make eco
+LEVEL=bogra_bme_p4_1g1``) repairs slew and capacitance 30% inside the
+limits, setup to +10 ps, and then hold to the flow's 15 ps margin, all
+before it routes. After routing it writes the database, extracts it,
+gives the driver of each pin within 3% of the slew limit its SLVT twin,
+and times hold again with the swaps made; a swap that brings hold under
+the margin stops the stage. Only the nets of new and resized cells are
+routed again, and routing every net again is left as the last resort.
+
+Trial e5 ran the stage on run d3's layout at 0.909 ns (d3's pre-repair
+database and SPEF, its SDC with the speed grade's periods):
+
+===============================  ======================================
+Step                             Result
+===============================  ======================================
+Before                           55 slew violations, setup -89.6 ps,
+                                 hold +7.8 ps
+Slew repair                      320 margined violations: 269 buffers,
+                                 180 cells resized
+Setup repair                     66 endpoints, 28 cells resized (24 to
+                                 another Vt), setup +10.5 ps
+Hold repair                      99 endpoints, 119 hold buffers, hold
+                                 +15.0 ps
+To route again                   590 cells, 1,059 nets
+===============================  ======================================
+
+The setup repair mended the select chain of section 2 by Vt swaps alone,
+but the router stopped in its first pass::
+
+    [ERROR DRT-1231] Pin g_panel\[1\].u_ranker/slot\[1\].entry\[34\]$_DFF_P_/SI
+      does not have access point
+
+This is the pin on which run e1 of ``bogra_bme_p4`` stopped. The flop, its
+four nets and its neighbours within 2 um were all unchanged; the nearest
+changed cell lay 1.35 um away in a row eight rows lower. Running
+``pin_access`` before the router (trial e6) gave the same error at the
+same point. The router's pin access covers only the cells on the nets
+that it is given, but a new cell's pins lie under the M2 and M3 wires of
+nets that pass over it, and the router rips those up to reach the new
+pins. Such a net's far pins then have no access point. The stage now
+routes those nets again from the start as well: it walks every net's
+wires and takes each net with an M2 or M3 segment over a new or resized
+cell (18 s for 80,000 nets). In trial e7 this added 3,071 nets to the
+1,059. e7 was stopped halfway through the router's first pass, with no
+error by then (e5's came between 60% and 70% of it), since it had reached
+27 GB beside run h1's detailed route and two such routes do not fit in
+48 GB together. Whether the change removes the error is therefore not
+yet shown; h1's own repair stage is its first full run. If a pin
+still has no access point, the stage routes the nets of its cell and of
+the cells within 2 um again, up to three times, and then every net.

@@ -8,17 +8,26 @@ non-zero-power CSI-RS elements, measures the energy of the zero-power ones,
 accumulates both per panel, beam and subband in SRAM, and reports each
 panel's four best receive beams over AXI4-Lite.
 
-The design is built at two levels from the same RTL, listed below.
+The design is built at three levels from the same RTL, listed below.
 
-| Level | Panels | Stream | Macros | Outline | Release |
-|---|---|---|---|---|---|
-| `bogra_bme` | 3 | 192 bits, six lanes | six register files, sequence store | 116.64 x 174.96 um | 1.0 |
-| `bogra_bme_p4` | 4 | 256 bits, eight lanes | eight register files, sequence store | 132.48 x 198.72 um | 1.1 |
+| Level | Panels | Core clock | Stream | Macros | Outline | Release |
+|---|---|---|---|---|---|---|
+| `bogra_bme` | 3 | 1.0 GHz | 192 bits, six lanes | six register files, sequence store | 116.64 x 174.96 um | 1.0 |
+| `bogra_bme_p4` | 4 | 1.0 GHz | 256 bits, eight lanes | eight register files, sequence store | 132.48 x 198.72 um | 1.1 |
+| `bogra_bme_p4_1g1` | 4 | 1.1 GHz | 256 bits, eight lanes | eight register files, sequence store | 132.48 x 198.72 um | not signed off |
 
 `bogra_bme_p4` is the top of `bogra_bme` at `PANELS` = 4 under its own
 name (rtl/p4/bogra_bme_p4.v, written by scripts/gen_p4_top.sh), with its
 own floorplan, flow settings (flow/bogra_bme_p4) and work folder. Both
 levels keep the same port names, clocks, modes and port budgets.
+
+`bogra_bme_p4_1g1` is the 1.1 GHz speed grade of `bogra_bme_p4`: the same
+block cycle for cycle, with the same ports, pin places and outline, so
+that it can take `bogra_bme_p4`'s place at the top. Its AXI4-Lite clock
+is half the core clock, 550 MHz. Its top is generated under its own name
+(rtl/p4_1g1), and it has its own constraints
+(constraints/bogra_bme_p4_1g1_func.sdc), flow settings
+(flow/bogra_bme_p4_1g1, on `bogra_bme_p4`'s hooks) and work folder.
 
 ![Final layout of run d3, bogra_bme_p4](runs/bogra_bme_p4/layout.png)
 
@@ -55,26 +64,28 @@ runs/release.rst.
 The targets are the specification's, from the locked limits of each level.
 The figures of `bogra_bme` come from run c2 and its sign-off runs so7 and
 so8, those of `bogra_bme_p4` from run d3 and its sign-off runs sp7 and
-sp8. runs/ holds
-the run table and the records (runs/closure.rst for `bogra_bme`,
-runs/bogra_bme_p4/ for the derivative).
+sp8. The speed grade is timed at its own clocks (0.909 and 1.818 ns); its
+figures come from run h1, so far to global routing, and from sign-off run
+sg1 (lock, design and bench only). runs/ holds the run table and the
+records (runs/closure.rst for `bogra_bme`, runs/bogra_bme_p4/ for the
+derivative, runs/bogra_bme_p4_1g1/ for the speed grade).
 
-| Target | Limit | `bogra_bme` (run) | `bogra_bme_p4` (run) |
-|---|---|---|---|
-| Setup at SS, 5% OCV | slack at least 0 | +49.7 ps func, +1,821 ps shift (so7) | +6.4 ps func, +1,845.1 ps shift (sp7) |
-| Hold at SS, TT and FF | slack at least 0 | +10.7 ps, FF (so7) | +9.4 ps, FF (sp7) |
-| Core clock insertion, skew at SS | at most 350 ps, 80 ps | 284.3 ps, 28.6 ps (c2, own clock check) | 326.0 ps, 54.0 ps (d3, own clock check) |
-| Throughput | at least 1.99 subcarriers per panel per cycle | 2.0000 (bench workload) | 2.0000 (bench workload) |
-| Result latency | at most 300 cycles | 153 cycles, 153 to 158 by the last burst's end (bench) | 153 cycles, 153 to 158 (bench) |
-| Cells | ceiling 100,000 and 150,000 | 57,790 after synthesis, 62,351 placed (so7) | 74,814 after synthesis, 81,645 placed (sp7) |
-| Outline | at most 20,408 and 26,327 um2, 1.5:1, about 53% at the start | 20,407 um2, 52.9% at the start, 55.6% final (c2) | 26,326 um2, 52.5% at the start, 55.7% final (d3) |
-| Static IR drop | at most 3% per rail | 1.83% VDD, 0.85% VSS (so7) | 0.93% VDD, 0.91% VSS (sp7) |
-| SLVT share | at most 25% of cells | 2.65% (c2, own Vt check) | 2.74% (d3, own Vt check) |
-| Routing | M2 to M7 signals, M8 and M9 power | met, 0 router violations (so7) | met, 0 router violations (sp7) |
-| DRC, LVS | no error beyond a stock block's | pass (so7) | pass (sp7) |
-| Power, workload | reported | 66.6 mW, macros 52.1 mW (so7) | 86.7 mW, macros 68.1 mW (sp7) |
-| Max slew at SS | at most 320 ps (Liberty) | met (so7) | met, worst 284 ps (sp7; run d1 had 55 pins over) |
-| Hold buffers | none set | 2,053, 3.3% of cells (c2) | 2,711, 3.3% of cells (d3) |
+| Target | Limit | `bogra_bme` (run) | `bogra_bme_p4` (run) | `bogra_bme_p4_1g1` at 0.909 ns (run) |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV | slack at least 0 | +49.7 ps func, +1,821 ps shift (so7) | +6.4 ps func, +1,845.1 ps shift (sp7) | -1.9 ps at global route, not yet routed (h1) |
+| Hold at SS, TT and FF | slack at least 0 | +10.7 ps, FF (so7) | +9.4 ps, FF (sp7) | +15.0 ps at global route (h1) |
+| Core clock insertion, skew at SS | at most 350 ps, 80 ps | 284.3 ps, 28.6 ps (c2, own clock check) | 326.0 ps, 54.0 ps (d3, own clock check) | open (h1 not routed) |
+| Throughput | at least 1.99 subcarriers per panel per cycle | 2.0000 (bench workload) | 2.0000 (bench workload) | 2.0000 (bench workload, sg1) |
+| Result latency | at most 300 cycles | 153 cycles, 153 to 158 by the last burst's end (bench) | 153 cycles, 153 to 158 (bench) | 153 cycles (bench, sg1) |
+| Cells | ceiling 100,000 and 150,000 | 57,790 after synthesis, 62,351 placed (so7) | 74,814 after synthesis, 81,645 placed (sp7) | 74,823 after synthesis, 76,813 after placement repair (h1) |
+| Outline | at most 20,408 and 26,327 um2, 1.5:1, about 53% at the start | 20,407 um2, 52.9% at the start, 55.6% final (c2) | 26,326 um2, 52.5% at the start, 55.7% final (d3) | 26,326 um2, 51.0% at the start (h1's placement, floorplan check) |
+| Static IR drop | at most 3% per rail | 1.83% VDD, 0.85% VSS (so7) | 0.93% VDD, 0.91% VSS (sp7) | open (h1 not routed) |
+| SLVT share | at most 25% of cells | 2.65% (c2, own Vt check) | 2.74% (d3, own Vt check) | open (h1 not routed) |
+| Routing | M2 to M7 signals, M8 and M9 power | met, 0 router violations (so7) | met, 0 router violations (sp7) | open (h1 in detailed routing) |
+| DRC, LVS | no error beyond a stock block's | pass (so7) | pass (sp7) | open (h1 not routed) |
+| Power, workload | reported | 66.6 mW, macros 52.1 mW (so7) | 86.7 mW, macros 68.1 mW (sp7) | open (h1 not routed) |
+| Max slew at SS | at most 320 ps (Liberty) | met (so7) | met, worst 284 ps (sp7; run d1 had 55 pins over) | open (h1 not routed) |
+| Hold buffers | none set | 2,053, 3.3% of cells (c2) | 2,711, 3.3% of cells (d3) | 2,747 by global route (h1) |
 
 ## Results of the statement of work
 
@@ -88,11 +99,52 @@ runs/bogra_bme_p4/ for the derivative).
   worst +276.5 ps, run c2, `make loop-report`) and
   runs/bogra_bme_p4/accumulator_loop.txt for `bogra_bme_p4` (256 endpoints
   of eight macros, worst +180.9 ps, run d3).
+* For the speed grade, the directed sweep passes on the RTL (sign-off run
+  sg1, bench checks at commit 7bcf071); the gate-level run and the loop
+  report at 0.909 ns wait for h1's routed layout. On run d3's layout timed
+  at 0.909 ns the loop keeps +89.9 ps over its 256 endpoints (run s3).
 
 ## Status
 
-Both levels are signed off. `bogra_bme_p4` took three full runs from a
-fresh clone. Run d1 passed the own checks and every timing, DRC, LVS and IR
+`bogra_bme` and `bogra_bme_p4` are signed off. The speed grade
+`bogra_bme_p4_1g1` is not signed off yet: its first run from a fresh clone
+(h1) has reached detailed routing, and no layout of it has passed the
+sign-off command. What it has so far:
+
+* Its RTL passes the sign-off command's lock, design and bench checks
+  (throughput 2.0000, result latency 153 cycles), and its placed database
+  passes the early sign-off run and the floorplan check, with every port
+  where `bogra_bme_p4` has it.
+* Run d3's layout timed at 0.909 ns fails on 54 endpoints, all within
+  `core_clk`: 49 from each ranker's `pair_first` (worst -84.6 ps), 4 in a
+  squarer and 1 in the sequencer; no path to or from the AXI domain fails
+  (runs/bogra_bme_p4_1g1/failing_endpoints.txt).
+* The ranker's select class came from a chain of ten repeaters that
+  synthesis built and no repair rebuilt. The speed grade removes the
+  synthesis buffers before placement, so the select is buffered as a tree
+  (at most four repeaters in series, own check `make check-select`).
+  No RTL changed.
+* The result nets to the register file follow their guides on M5 and M7,
+  and their extra load after routing is coupling within their bus. They
+  get twice the minimum spacing on M4 to M7 after global routing.
+* The repair stage on the routed database repairs setup, then hold, and
+  routes again only the nets of changed cells and the nets over them;
+  its first full run is h1's.
+
+Run h1 reached global routing with setup at -1.9 ps (TNS -2.6 ps) and
+hold at +15.0 ps at 0.909 ns, with no overflow. Its detailed routing takes
+about three times as long as run d3's. runs/bogra_bme_p4_1g1/closure.rst
+records the runs and what is still open.
+
+The released levels were not rebuilt: no input of their flow stages
+changed (their stage digests equal the stamps of runs c2 and d3). The
+shared files that changed are the Makefile (the new level, the repair
+scripts by level, the pin reference of the floorplan check), the own-check
+scripts (the new level and its constraints by name), the views make file
+(constraints by level), the generated-top script (a second top, the first
+byte-identical) and the CI script.
+
+`bogra_bme_p4` took three full runs from a fresh clone. Run d1 passed the own checks and every timing, DRC, LVS and IR
 check, and failed slew: 55 pins over 320 ps on the routed nets from the
 rankers to the register file. Run d2, with repair margins in every stage,
 left 32 and missed setup by 11.1 ps. The last violations now go to a
@@ -159,16 +211,16 @@ views of release 1.1 (run d3, sign-off run sp7).
 
 | Folder | Contents |
 |---|---|
-| rtl/ | Verilog RTL, one module per file; rtl/p4 the derivative's generated top |
+| rtl/ | Verilog RTL, one module per file; rtl/p4 and rtl/p4_1g1 the generated tops of the four-panel levels |
 | macros/ | Simulation models of the kit's memory macros |
-| tb/ | Self-checking top-level testbench, both levels |
+| tb/ | Self-checking top-level testbench, every level |
 | model/ | Bit-exact reference model (Python) |
 | tests/ | Model self-test, case generator, generated cases (tests/cases, tests/cases/p4) |
-| constraints/ | SDC of the `func` and `shift` modes |
-| flow/ | OpenROAD-flow-scripts settings and Tcl hooks; flow/bogra_bme_p4 the derivative's |
+| constraints/ | SDC of the `func` and `shift` modes; the speed grade's `func` SDC |
+| flow/ | OpenROAD-flow-scripts settings and Tcl hooks; flow/bogra_bme_p4 the derivative's, flow/bogra_bme_p4_1g1 the speed grade's |
 | scripts/ | Own checks, views, reports and the CI script |
 | signoff/ | Sign-off configurations, locked limits |
-| designs/ | Design description of the derivative |
+| designs/ | Design descriptions of the four-panel levels |
 | doc/ | Specification, interface, integration notes, verification, design review |
 | runs/ | Run table, run records, layout pictures, sign-off record |
 
@@ -184,17 +236,29 @@ KLayout (with its Python module) and Python 3.
 GDS, about an hour at 8 threads), runs the own checks and then the
 sign-off command. `make signoff LEVEL=bogra_bme_p4` does the same for the
 derivative (about 90 minutes to GDS at 8 threads, then the repair stage,
-`make eco LEVEL=bogra_bme_p4`, about 65 minutes and 28 GB).
+`make eco LEVEL=bogra_bme_p4`, about 65 minutes and 28 GB), and `make
+signoff LEVEL=bogra_bme_p4_1g1` for the speed grade, whose detailed routing
+alone took over an hour in run h1.
 The test command, which
 CI runs, is:
 
     make ci
 
-It runs the model self-test, the case-file check, the generated-top check,
-the sign-off tool's lock, design, bench, coverage and mutant checks of
-both levels, the flow through placement of both levels, the floorplan
-checks and the sign-off tool's early runs on the placed databases, and
-ends with a line `ci: N passed, N failed`.
+It runs the model self-test, the case-file check and the generated-top
+check, then the three levels side by side: the sign-off tool's lock,
+design, bench, coverage and mutant checks of `bogra_bme` and
+`bogra_bme_p4`, the lock and design checks of `bogra_bme_p4_1g1`, and the
+flow through placement of each level. The floorplan checks and the sign-off
+tool's early runs on the three placed databases follow; the speed grade's
+floorplan check also compares its ports with `bogra_bme_p4`'s placement.
+It ends with a line `ci: N passed, N failed`.
+
+The speed grade shares its function checks with `bogra_bme_p4`: its top
+is the same generated RTL under another module name (checked by the
+generated-top check), so the bench, coverage and mutant runs of
+`bogra_bme_p4` cover it in CI, and its own bench run is part of its
+sign-off (`make signoff LEVEL=bogra_bme_p4_1g1`). `bogra_bme` runs them at
+three panels.
 
 Stages of the flow are `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route` and `make final`, each with `LEVEL=`. Each reruns
