@@ -219,3 +219,63 @@ error by then (e5's came between 60% and 70% of it), since it had reached
 yet shown; h1's own repair stage is its first full run. If a pin
 still has no access point, the stage routes the nets of its cell and of
 the cells within 2 um again, up to three times, and then every net.
+
+6. Run h1 so far
+================
+
+Run h1 started from a fresh clone with an empty build folder at commit
+4f8030b (``make final LEVEL=bogra_bme_p4_1g1``, 8 threads). Its route
+stage ran again at commit 4f9e6f1, with the spacing rule moved after
+global routing (section 4); synthesis to clock tree were up to date. Its
+figures so far, at 0.909 ns, from the flow's reports:
+
+==============================  ==============================================
+Figure                          h1
+==============================  ==============================================
+Cells after synthesis           74,823, 4,604 of them buffers removed before
+                                placement
+Start of placement              51.0% of the core
+After placement repair          76,813 instances
+Clock tree, after repair        setup -15.3 ps, TNS -64.8 ps, hold +14.1 ps,
+                                2,667 hold buffers
+Global route, after repair      setup -1.9 ps, TNS -2.6 ps, hold +15.0 ps,
+                                80 more hold buffers, no overflow
+Result nets with the rule       702
+Detailed route, first pass      60 minutes, 44,525 violations (d3: 14
+                                minutes, 32,295)
+==============================  ==============================================
+
+The hold buffers at global route, by the class of their endpoint
+(``make report-hold LEVEL=bogra_bme_p4_1g1 HOLD_ODB=5_1_grt.odb``)::
+
+    hold_classes: 2747 hold buffers, 3.5% of 78053 standard cells
+    hold_classes: class      buffers  share  endpoints
+    hold_classes: macro          189   6.9%        287
+    hold_classes: scan          1324  48.2%       1354
+    hold_classes: port           346  12.6%        343
+    hold_classes: other          888  32.3%        760
+
+The detailed router's first pass took four times as long as d3's, and
+why is not known yet: the netlist differs from d3's (no synthesis
+buffers) and 702 nets carry a spacing rule. Which of the two costs the
+time was not tried, since a second detailed route does not fit in memory
+beside h1's.
+
+7. Still open
+=============
+
+- Run h1 has not finished detailed routing, so the speed grade has no
+  routed layout yet and has not passed the sign-off command. Its repair
+  stage, own checks, sign-off, record, release and views all wait for it.
+- The change of section 5 against DRT-1231 has not yet run to the end of a
+  detailed route.
+- Whether the spacing rule of the result nets brings the extraction to the
+  estimate is not measured yet, and the rule may be what slows the
+  detailed router (section 6). Buffering the long result nets by length
+  is the alternative if it is.
+- ``repair_design`` buffers the select net as a short chain of BUFx24,
+  not as a balanced tree (section 2).
+- The speed grade's functional SDC repeats the budgets of the 1.0 GHz
+  one with its own clocks. Making the period a variable of one shared file
+  would change a stage input of both released levels, so it waits for
+  their next rebuild.

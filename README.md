@@ -136,6 +136,11 @@ hold at +15.0 ps at 0.909 ns, with no overflow. Its detailed routing takes
 about three times as long as run d3's. runs/bogra_bme_p4_1g1/closure.rst
 records the runs and what is still open.
 
+The CI script, now with the speed grade's checks and the three levels side
+by side, passed on a clean clone at commit 029ce11 with an empty HOME
+(`ci: 15 passed, 0 failed`, 40 minutes at low priority beside h1's
+detailed route).
+
 The released levels were not rebuilt: no input of their flow stages
 changed (their stage digests equal the stamps of runs c2 and d3). The
 shared files that changed are the Makefile (the new level, the repair
