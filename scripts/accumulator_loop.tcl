@@ -9,11 +9,11 @@
 # and fails if any of them has negative slack.
 
 source [file join [file dirname [info script]] level.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
 
 set odb_file [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results/6_final.odb"}]
 set spef     [expr {[info exists ::env(BME_SPEF)] ? $::env(BME_SPEF) : "$results/6_final.spef"}]
 set sdc_file [expr {[info exists ::env(BME_SDC)] ? $::env(BME_SDC) : $func_sdc}]
-set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 if {[catch {
   foreach file [list $odb_file $spef $sdc_file] {
@@ -27,18 +27,7 @@ if {[catch {
     error "$odb_file holds [$block getName], not the level $level"
   }
 
-  # SS libraries of both flavours and the macros
-  foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-      set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
-      if {[llength $files] != 1} {
-        error "expected one $family $vt SS library, found [llength $files]"
-      }
-      read_liberty [lindex $files 0]
-    }
-  }
-  read_liberty $lib_dir/fakeregfile_128x64.lib
-  read_liberty $lib_dir/fakeram7_128x64.lib
+  read_corner_libraries SS
 
   set ::clock_tree_built 1
   read_sdc $sdc_file

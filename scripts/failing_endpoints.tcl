@@ -8,11 +8,12 @@
 # instances of the hierarchy, or the port) that a path starts and ends in.
 # The summary prints each class's count and worst slack, by clock pair.
 
+source [file join [file dirname [info script]] libraries.tcl]
+
 set odb_file  $::env(BME_ODB)
 set spef      $::env(BME_SPEF)
 set sdc_file  $::env(BME_SDC)
 set list_file $::env(BME_LIST)
-set lib_dir   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Unit of a pin: the u_ and g_ instances above it, indices dropped
 proc unit_of {pin} {
@@ -43,18 +44,7 @@ if {[catch {
   }
   read_db $odb_file
 
-  # SS libraries of both flavours and the macros
-  foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-      set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
-      if {[llength $files] != 1} {
-        error "expected one $family $vt SS library, found [llength $files]"
-      }
-      read_liberty [lindex $files 0]
-    }
-  }
-  read_liberty $lib_dir/fakeregfile_128x64.lib
-  read_liberty $lib_dir/fakeram7_128x64.lib
+  read_corner_libraries SS
 
   set ::clock_tree_built 1
   read_sdc $sdc_file

@@ -18,11 +18,10 @@
 # for the clocks).
 
 source [file join [file dirname [info script]] level.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
 
 set odb_file [expr {[info exists ::env(BME_ODB)] ? $::env(BME_ODB) : "$results/6_final.odb"}]
 set sdc_file [expr {[info exists ::env(BME_SDC)] ? $::env(BME_SDC) : $func_sdc}]
-set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
-set lib_dir  $platform/lib/NLDM
 
 set classes {macro scan axi_core core_axi port other}
 
@@ -36,17 +35,7 @@ if {[catch {
   if {[[ord::get_db_block] getName] ne $level} {
     error "$odb_file holds [[ord::get_db_block] getName], not the level $level"
   }
-  foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-      set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_FF_nldm_*.lib*]
-      if {[llength $files] != 1} {
-        error "expected one $family $vt FF library, found [llength $files]"
-      }
-      read_liberty [lindex $files 0]
-    }
-  }
-  read_liberty $lib_dir/fakeregfile_128x64.lib
-  read_liberty $lib_dir/fakeram7_128x64.lib
+  read_corner_libraries FF
   read_sdc $sdc_file
 
   set block [ord::get_db_block]

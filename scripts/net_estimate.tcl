@@ -8,12 +8,13 @@
 # route and the extracted value of each net's load and its driver's slew at
 # SS, worst extracted slew first.
 
+source [file join [file dirname [info script]] libraries.tcl]
+
 set odb_file $::env(BME_GRT_ODB)
 set spef     $::env(BME_SPEF)
 set sdc_file $::env(BME_SDC)
 set pattern  $::env(BME_NETS)
 set count    [expr {[info exists ::env(BME_COUNT)] ? $::env(BME_COUNT) : 20}]
-set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Total capacitance and worst load slew of each net, in fF and ps
 proc net_figures {nets} {
@@ -37,13 +38,7 @@ if {[catch {
     }
   }
   read_db $odb_file
-  foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*] 0]
-    }
-  }
-  read_liberty $lib_dir/fakeregfile_128x64.lib
-  read_liberty $lib_dir/fakeram7_128x64.lib
+  read_corner_libraries SS
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]

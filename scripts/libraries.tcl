@@ -1,0 +1,20 @@
+# ===========================================================================
+# libraries.tcl : kit libraries of one corner for the own scripts
+# ===========================================================================
+
+# LVT and SLVT standard cells of the corner (SS, TT or FF) and the macros'
+# views, which are typical only
+proc read_corner_libraries {corner} {
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach vt {LVT SLVT} {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+      set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
+      if {[llength $files] != 1} {
+        error "expected one $family $vt $corner library, found [llength $files]"
+      }
+      read_liberty [lindex $files 0]
+    }
+  }
+  read_liberty $lib_dir/fakeregfile_128x64.lib
+  read_liberty $lib_dir/fakeram7_128x64.lib
+}
