@@ -279,3 +279,6 @@ beside h1's.
   one with its own clocks. Making the period a variable of one shared file
   would change a stage input of both released levels, so it waits for
   their next rebuild.
+- The speed grade's repair stage repeats the extraction and SLVT-swap
+  steps of ``bogra_bme_p4``'s. One shared script would change a stage
+  input of release 1.1, so that also waits for its next rebuild.
