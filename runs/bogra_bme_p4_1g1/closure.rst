@@ -243,6 +243,9 @@ Global route, after repair      setup -1.9 ps, TNS -2.6 ps, hold +15.0 ps,
 Result nets with the rule       702
 Detailed route, first pass      60 minutes, 44,525 violations (d3: 14
                                 minutes, 32,295)
+Detailed route, second pass     93 minutes, 8,953 violations (d3: 15
+                                minutes, 6,658); the third pass was
+                                running when this record was written
 ==============================  ==============================================
 
 The hold buffers at global route, by the class of their endpoint

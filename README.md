@@ -132,8 +132,10 @@ sign-off command. What it has so far:
   its first full run is h1's.
 
 Run h1 reached global routing with setup at -1.9 ps (TNS -2.6 ps) and
-hold at +15.0 ps at 0.909 ns, with no overflow. Its detailed routing takes
-about three times as long as run d3's. runs/bogra_bme_p4_1g1/closure.rst
+hold at +15.0 ps at 0.909 ns, with no overflow. Its detailed routing is
+four to six times slower than run d3's: the first two passes took 60 and
+93 minutes and left 44,525 and 8,953 violations (d3: 14 and 15 minutes,
+32,295 and 6,658). The third pass was running at this commit. runs/bogra_bme_p4_1g1/closure.rst
 records the runs and what is still open.
 
 The CI script, now with the speed grade's checks and the three levels side
