@@ -43,7 +43,6 @@ LEVEL_FLOORPLAN = flow/bogra_bme_p4/floorplan.tcl
 LEVEL_PLACE     = flow/bogra_bme_p4_1g1/pins.tcl flow/bogra_bme_p4/panel_regions.tcl \
                   flow/bogra_bme_p4/panel_regions_release.tcl flow/bogra_bme_p4/pre_detail_place.tcl \
                   flow/bogra_bme_p4/reset_sizing.tcl
-LEVEL_ROUTE     = flow/bogra_bme_p4_1g1/pre_detail_route.tcl
 LEVEL_ECO       = flow/bogra_bme_p4_1g1/eco.tcl flow/bogra_bme_p4/eco_swap.tcl
 else
 $(error LEVEL is bogra_bme, bogra_bme_p4 or bogra_bme_p4_1g1, not $(LEVEL))

@@ -42,19 +42,6 @@ export REMOVE_ABC_BUFFERS     = 1
 export PRE_IO_PLACEMENT_TCL   = flow/bogra_bme_p4_1g1/pins.tcl
 
 # ---------------------------------------------------------------------------
-# Routing
-# ---------------------------------------------------------------------------
-# The result nets from the rankers to the register file run about 100 um
-# side by side on M5 and M7. Extraction read up to 1.8 times the global
-# route's load on them in run d3 (res_intf[169]: 17.3 fF estimated, 27.6
-# fF extracted, on the layers of its guides), which is coupling within the
-# bus. Those longer than BME_RESULT_NDR_LENGTH um get twice the spacing on
-# M4 to M7 after global routing, before the detailed router
-# (flow/bogra_bme_p4_1g1/pre_detail_route.tcl).
-export BME_RESULT_NDR_LENGTH  = 40
-export PRE_DETAIL_ROUTE_TCL   = flow/bogra_bme_p4_1g1/pre_detail_route.tcl
-
-# ---------------------------------------------------------------------------
 # Engineering change
 # ---------------------------------------------------------------------------
 # The routed database is repaired for slew, setup and then hold
@@ -63,5 +50,12 @@ export PRE_DETAIL_ROUTE_TCL   = flow/bogra_bme_p4_1g1/pre_detail_route.tcl
 # free sites on each side, so that the router finds access to the pins
 # beside them, and a pin still without access gets the nets around it
 # routed again, up to BME_ECO_RETRIES times.
+#
+# The result nets from the rankers to the register file carry up to 1.8
+# times the global route's load once extracted (coupling within the bus,
+# run d3). Twice the minimum spacing on the 702 longest of them, given
+# after global routing (run h1), made the router's first pass take 60
+# minutes against 14 and left forty times d3's spacing violations on M5,
+# so they get no rule: this stage times them with extracted parasitics.
 export BME_ECO_PADDING        = 1
 export BME_ECO_RETRIES        = 3
