@@ -166,6 +166,31 @@ d3            9,212     1,271     18,426    551       7,470
 h1, first     27,436    685       6,362     99        507
 ============  ========  ========  ========  ========  ========
 
+The second version (commit 4f9e6f1, run h1's second route) gave the rule
+after global routing, on M4 to M7 only, to the same 702 nets. The guides
+stayed on the upper layers, but the guides were sized for the default
+spacing: the detailed router's first pass took 60 minutes (d3: 14) and
+its second 93 (d3: 15), and the violations after the first pass lay on
+the layers that the rule covers (``5_2_route`` logs, by layer)::
+
+    first pass          M2      M3      M4      M5      M6      M7
+    Metal Spacing  d3  855   1,694     369      74      14       1
+                   h1  964   1,808   1,276   3,008     444     400
+    Short          d3 3,182    933     524      89      52       4
+                   h1 3,284  1,048     656     914     112      89
+
+On M2 and M3, where no net has the rule and the netlist without
+synthesis buffers would show, h1 is within 13% of d3; on M5 it has forty
+times d3's spacing violations. The rule, not the netlist, cost the time.
+The session that ran h1 ended during the third pass (8,211 violations at
+30% of it), before the layout was routed.
+
+The rule is therefore gone from the flow (commit eccfcc2), and the speed
+grade routes the result nets as d3 did. Their extra load is left to the
+repair stage of section 5, which times them on the extracted parasitics
+of the routed layout. The estimate before routing still leaves out the
+coupling within the bus; run h2 measures how far, in the table below.
+
 5. Repair on the routed database
 ================================
 
