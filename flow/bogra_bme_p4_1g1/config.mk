@@ -48,16 +48,16 @@ export PRE_IO_PLACEMENT_TCL   = flow/bogra_bme_p4_1g1/pins.tcl
 # (flow/bogra_bme_p4_1g1/eco.tcl), with the margins of bogra_bme_p4 and
 # the hold margin of the flow. New and resized cells keep BME_ECO_PADDING
 # free sites on each side, so that the router finds access to the pins
-# beside them. A pin still without access (DRT-1231) gets the nets around
-# it routed again, up to BME_ECO_RETRIES times, and then every net is
-# routed again from the kept guides.
+# beside them.
 #
-# In run h2 the stage's first route, with 788 cells new or resized and
-# 5,440 nets to route, stopped after 10 minutes on two pins without access
-# point, the SE pin of a lane's flop and the D pin of a ranker's flop. A
-# further try costs 14 minutes and routes again the nets around one pin,
-# so the stage goes to the last resort after the first stop, as
-# bogra_bme_p4's does.
+# Routing only the nets of changed cells and those over them (788 cells
+# and 5,440 nets in run h2) stopped after 10 minutes on two pins without
+# access point (DRT-1231), the SE pin of a lane's flop and the D pin of a
+# ranker's flop. Routed again in the same session, first the nets around
+# one pin (14 minutes to the next stop) and then every net, the router
+# stalled at 15,293 violations. With BME_ECO_ROUTE_ALL = 1 every net is
+# routed again from its guides in one detailed route, as bogra_bme_p4's
+# stage does.
 #
 # The result nets from the rankers to the register file carry up to 1.8
 # times the global route's load once extracted (coupling within the bus,
@@ -66,4 +66,4 @@ export PRE_IO_PLACEMENT_TCL   = flow/bogra_bme_p4_1g1/pins.tcl
 # minutes against 14 and left forty times d3's spacing violations on M5,
 # so they get no rule: this stage times them with extracted parasitics.
 export BME_ECO_PADDING        = 1
-export BME_ECO_RETRIES        = 0
+export BME_ECO_ROUTE_ALL      = 1

@@ -3,8 +3,9 @@
 # ===========================================================================
 # Repairs the routed database with its extracted parasitics: slew and
 # capacitance inside a margin, setup, then hold at FF to the flow's hold
-# margin. Only the nets of new and resized cells lose their wires and are
-# routed again. The result is written before extraction, since
+# margin. The nets of new and resized cells and those over them, or with
+# BME_ECO_ROUTE_ALL every net, lose their wires and are routed again. The
+# result is written before extraction, since
 # extract_parasitics drops the router's patches from the wires in memory,
 # and the SLVT swaps found after extraction go to 6_eco_swap.txt for
 # flow/bogra_bme_p4/eco_swap.tcl.
@@ -193,72 +194,33 @@ dict for {name net} $over {
     incr crossing
   }
 }
-destroy_wires $nets
-utl::report [format "ECO: %d cells new or resized, %d nets routed again, %d of them only passing over those cells" \
+utl::report [format "ECO: %d cells new or resized, %d nets on or over them, %d of these only passing over those cells" \
   [llength $changed] [dict size $nets] $crossing]
+
+# With BME_ECO_ROUTE_ALL, every net is routed again from its guides (kept,
+# or new from the incremental global route), as bogra_bme_p4's stage does.
+# Routing only the nets above stopped on pins without access point in run
+# h2 (DRT-1231), and a second detailed_route in the same session did not
+# converge (section 5 of the closure record).
+if {$::env(BME_ECO_ROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+destroy_wires $nets
+utl::report [format "ECO: %d nets routed again" [dict size $nets]]
 
 global_route -end_incremental
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-# A pin that the router still finds no access to (DRT-1231) gets the nets
-# of its cell and of every cell within 2 um routed again, up to
-# BME_ECO_RETRIES times. Routing every net again is the last resort, and
-# the log says so.
-# The router's error names only its number, so the pin is read from this
-# stage's log.
-proc blocked_pin {} {
-  set log [open $::env(LOG_DIR)/6_eco.log]
-  set found ""
-  while {[gets $log line] >= 0} {
-    regexp {DRT-1231\] Pin (\S+)/\w+ does not have access point} $line -> found
-  }
-  close $log
-  return $found
-}
-
-set attempt 0
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  incr attempt
-  set blocked [blocked_pin]
-  if {![regexp {DRT-1231} $message] || $blocked eq ""} {
-    error $message
-  }
-  set inst [$block findInst $blocked]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $blocked]]
-  }
-  if {$inst eq "NULL"} {
-    error "ECO: no instance $blocked named by the router"
-  }
-  if {$attempt > $::env(BME_ECO_RETRIES)} {
-    utl::warn FLW 9321 "ECO: $blocked still has no access point after $attempt tries; every net is routed again"
-    set everything {}
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        dict set everything [$net getName] $net
-      }
-    }
-    destroy_wires $everything
-    continue
-  }
-  set reach [ord::microns_to_dbu 2]
-  set box [$inst getBBox]
-  set around {}
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMin] < [$box xMax] + $reach && [$box xMin] - $reach < [$other_box xMax] &&
-        [$other_box yMin] < [$box yMax] + $reach && [$box yMin] - $reach < [$other_box yMax] &&
-        ![[$other getMaster] isBlock]} {
-      lappend around $other
-    }
-  }
-  set more [nets_of $around]
-  destroy_wires $more
-  utl::report [format "ECO: no access point on %s, %d nets around it routed again (try %d)" \
-    $blocked [dict size $more] $attempt]
-}
+# One detailed route. In run h2 a second detailed_route in the same session,
+# after the first had stopped on DRT-1231 and every wire was destroyed,
+# stalled at 15,293 violations after five passes, so a stop ends the stage.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 check_placement

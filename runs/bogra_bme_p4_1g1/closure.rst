@@ -6,9 +6,11 @@
 Run record: closure of bogra_bme_p4_1g1 at 1.1 GHz
 ===========================================================
 
-The speed grade was closed in one run from a fresh clone, h1, after the
-trials below. Each timing class of ``bogra_bme_p4`` at 0.909 ns was traced
-to its cause on run d3's layout first, and fixed there or in the flow.
+The speed grade's layout is that of run h2: run h1's fresh clone and
+work folder, with synthesis to the clock tree from h1 and the route stage
+run again without the spacing rule of section 4. Each timing class of
+``bogra_bme_p4`` at 0.909 ns was traced to its cause on run d3's layout
+first, and fixed there or in the flow.
 
 ===========  ================================================================
 Run          What it decided
@@ -28,7 +30,14 @@ e7           e5 with the nets over changed cells routed again: no error in
              the first half of the router's first pass, then stopped to keep
              memory for h1, so it decided nothing
 h1           ``make final LEVEL=bogra_bme_p4_1g1`` from a fresh clone at
-             commit 4f8030b, then ``make signoff`` in the same clone
+             commit 4f8030b; its route stage ran again at 4f9e6f1 with the
+             spacing rule after global routing, and stopped in the third
+             pass of detailed routing when its session ended (section 4)
+h2           ``make signoff LEVEL=bogra_bme_p4_1g1`` in h1's clone at
+             commit eccfcc2, without the spacing rule: synthesis to clock
+             tree up to date, route, final and repair stage. The repair
+             stage was stopped once in its second routing try and ran again
+             at commit cfda666 (section 5)
 ===========  ================================================================
 
 1. Failing endpoints at 0.909 ns
