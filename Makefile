@@ -44,6 +44,7 @@ LEVEL_PLACE     = flow/bogra_bme_p4_1g1/pins.tcl flow/bogra_bme_p4/panel_regions
                   flow/bogra_bme_p4/panel_regions_release.tcl flow/bogra_bme_p4/pre_detail_place.tcl \
                   flow/bogra_bme_p4/reset_sizing.tcl
 LEVEL_ECO       = flow/bogra_bme_p4_1g1/eco.tcl flow/bogra_bme_p4/eco_swap.tcl
+LEVEL_VT        = flow/bogra_bme_p4_1g1/vt.tcl
 else
 $(error LEVEL is bogra_bme, bogra_bme_p4 or bogra_bme_p4_1g1, not $(LEVEL))
 endif
@@ -51,11 +52,14 @@ LEVEL_SDC ?= flow/bogra_bme_flow.sdc constraints/bogra_bme_func.sdc
 LEVEL_ECO ?= flow/bogra_bme_p4/eco.tcl flow/bogra_bme_p4/eco_swap.tcl
 FLOW_CONFIG = $(lastword $(FLOW_CONFIGS))
 
-# The last stage: the four-panel levels repair their routed database (eco)
+# The last stage: the four-panel levels repair their routed database (eco),
+# and the speed grade then repairs setup by threshold voltage (vt)
 ifeq ($(LEVEL),bogra_bme)
 LAST_STAGE = final
-else
+else ifeq ($(LEVEL),bogra_bme_p4)
 LAST_STAGE = eco
+else
+LAST_STAGE = vt
 endif
 
 RESULTS = $(WORK_HOME)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
@@ -158,6 +162,24 @@ eco: final
 	    { for file in odb spef sdc; do cp $(RESULTS)/6_final.$$file $(RESULTS)/6_pre_eco.$$file || exit 1; done && \
 	      cp $(STAMPS)/final.sha $(RESULTS)/6_pre_eco.final.sha; }; } && \
 	  $(ECO_RUNS) \
+	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
+
+# Routing every net again in the repair stage changes the extracted load,
+# so the speed grade's repaired layout can miss setup again. Its last stage
+# gives cells on those paths their SLVT twin, on a copy of the repair
+# stage's final database and extraction (6_pre_vt), taken once for each
+# run of that stage as its stamp tells, and writes the final report,
+# SPEF, netlist and GDS again.
+VT_SECTIONS = $(ECO_SECTIONS)|Threshold voltage
+
+.PHONY: vt
+
+vt: eco
+	@$(call stage,vt,eco,$(LEVEL_VT),$(VT_SECTIONS),$(RESULTS)/6_vt.odb,$(FLOW_DONT_USE),\
+	  { cmp -s $(STAMPS)/eco.sha $(RESULTS)/6_pre_vt.eco.sha || \
+	    { for file in odb spef; do cp $(RESULTS)/6_final.$$file $(RESULTS)/6_pre_vt.$$file || exit 1; done && \
+	      cp $(STAMPS)/eco.sha $(RESULTS)/6_pre_vt.eco.sha; }; } && \
+	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(LEVEL_VT) RUN_LOG_NAME_STEM=6_vt && \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
 
 # ---------------------------------------------------------------------------

@@ -67,3 +67,15 @@ export PRE_IO_PLACEMENT_TCL   = flow/bogra_bme_p4_1g1/pins.tcl
 # so they get no rule: this stage times them with extracted parasitics.
 export BME_ECO_PADDING        = 1
 export BME_ECO_ROUTE_ALL      = 1
+
+# ---------------------------------------------------------------------------
+# Threshold voltage
+# ---------------------------------------------------------------------------
+# Routing every net again changes the extracted load of most nets: in run
+# h2 setup went from +11.6 ps on the old wires to -38.2 ps once extracted
+# (the accumulator store's write-data select and core_rst_n into the
+# register file). The last stage (flow/bogra_bme_p4_1g1/vt.tcl) gives the
+# LVT and RVT combinational cells on each path under BME_VT_SETUP_MARGIN
+# ps their SLVT twin, in up to BME_VT_ROUNDS rounds, with no wire changed.
+export BME_VT_SETUP_MARGIN    = 5
+export BME_VT_ROUNDS          = 10

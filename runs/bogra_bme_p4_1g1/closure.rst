@@ -254,6 +254,41 @@ yet shown; h1's own repair stage is its first full run. If a pin
 still has no access point, the stage routes the nets of its cell and of
 the cells within 2 um again, up to three times, and then every net.
 
+Run h2 ran the stage on its own routed layout. The repair itself went as
+in e5 (``6_eco`` log)::
+
+    ECO before    slew violations 112, capacitance violations 0, setup -24.92 ps, hold 3.65 ps
+    ECO setup     slew violations 0, capacitance violations 0, setup 11.57 ps, hold -7.48 ps
+    ECO hold      slew violations 0, capacitance violations 0, setup 11.57 ps, hold 15.00 ps
+
+The slew repair found 350 margined violations and resized 183 cells and
+inserted 352 buffers on 212 nets; the setup repair mended 39 endpoints by
+resizing 39 cells (29 of them to another Vt) and one buffer; the hold
+repair inserted 215 hold buffers on 177 endpoints. With 788 cells new or
+resized, the stage routed 5,440 nets again, 3,951 of them only because
+their M2 or M3 wires passed over a changed cell. The router stopped in its
+first pass again, after 10 minutes, on two pins of unchanged flops::
+
+    [ERROR DRT-1231] Pin g_panel\[2\].g_lane\[0\].u_lane/sum_q\[3\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin g_panel\[1\].u_ranker/result\[1\]\[25\]$_DFF_P_/D does not have access point
+
+So routing the nets over new cells again did not remove the error: the
+cause found in e5 is not the whole cause. The stage then routed the 217
+nets around the second pin again in the same session; that try reached
+the same point 14 minutes later and was stopped. With no retries (commit
+cfda666), the stage destroyed every wire after the first stop and called
+the router again in the same session. That route did not converge: 47,303
+violations after the first pass, then 21,073, 19,880, 15,621 and 15,293,
+the last pass taking under two minutes, mostly shorts on M2 to M5. It was
+stopped. The router keeps its own copy of the design between calls in one
+session, so a second call most likely starts from the first call's state
+rather than from the database; this was not examined further.
+
+Since commit 5819053 the stage routes every net again from its guides in
+its only detailed route (``BME_ECO_ROUTE_ALL`` = 1), as ``bogra_bme_p4``'s
+stage has done since run d3, and a stop of the router ends the stage.
+Routing only the changed nets, without DRT-1231, stays open.
+
 6. Run h1 so far
 ================
 
