@@ -67,7 +67,6 @@ export PRE_IO_PLACEMENT_TCL   = flow/bogra_bme_p4_1g1/pins.tcl
 # so they get no rule: this stage times them with extracted parasitics.
 export BME_ECO_PADDING        = 1
 export BME_ECO_ROUTE_ALL      = 1
-
 # ---------------------------------------------------------------------------
 # Threshold voltage
 # ---------------------------------------------------------------------------
