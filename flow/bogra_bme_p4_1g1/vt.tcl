@@ -47,16 +47,15 @@ for {set round 1} {$round <= $::env(BME_VT_ROUNDS)} {incr round} {
       if {[get_property $pin is_port]} {
         continue
       }
-      set cell [get_cells -of_objects $pin]
-      set lib_cell [get_property $cell lib_cell]
-      if {[get_property $lib_cell is_sequential]} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $cell]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
         continue
       }
+      # Flops, latches and clock gates keep their Vt
       set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]} {
+        continue
+      }
       if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
         continue
       }
