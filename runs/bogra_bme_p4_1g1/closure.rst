@@ -36,8 +36,10 @@ h1           ``make final LEVEL=bogra_bme_p4_1g1`` from a fresh clone at
 h2           ``make signoff LEVEL=bogra_bme_p4_1g1`` in h1's clone at
              commit eccfcc2, without the spacing rule: synthesis to clock
              tree up to date, route, final and repair stage. The repair
-             stage was stopped once in its second routing try and ran again
-             at commit cfda666 (section 5)
+             stage was stopped in its second routing try and again in its
+             stalled full route (commit cfda666), ran to its end at
+             5819053, and the threshold-voltage stage followed at 29e5e66
+             (section 5); then the own checks and sign-off
 ===========  ================================================================
 
 1. Failing endpoints at 0.909 ns
@@ -289,17 +291,67 @@ its only detailed route (``BME_ECO_ROUTE_ALL`` = 1), as ``bogra_bme_p4``'s
 stage has done since run d3, and a stop of the router ends the stage.
 Routing only the changed nets, without DRT-1231, stays open.
 
-6. Run h1 so far
-================
+The third start of h2's repair stage, at commit 5819053, repaired the
+same 788 cells and routed all 78,555 nets again in 47 minutes (peak 28.8
+GB): 32,186 violations after the first pass, then 5,956, 4,763, 504, 176,
+38, 20, 20 and 0. Routing every net again changed the extracted load of
+most nets, and setup fell back below zero::
+
+    ECO routed    slew violations 0, capacitance violations 0, setup 11.57 ps, hold 15.00 ps
+    ECO extracted slew violations 0, capacitance violations 0, setup -38.20 ps, hold 8.42 ps
+    ECO: 0 drivers within 3% of the 320 ps slew limit, 0 given their SLVT twin
+
+The failing endpoints on that layout (``scripts/failing_endpoints.tcl``
+with the functional constraints, 53 endpoints, TNS -1,144.8 ps) fall in
+three classes: ``core_rst_n`` into the register file (29 in ``core_clk``,
+worst -37.5 ps, and 15 ending in ``axi_clk``, worst -18.5 ps), the
+accumulator store's write-data select ``x_sel_w*`` to ``w_data`` (8,
+-38.2 ps) and one ranker path (-24.6 ps). A sign-off run on that layout
+(stopped once the next stage was written) failed setup alone among the
+checks that had finished: placement, size, structure, grid, design,
+parasitics, electrical, corners, LVS, equivalence and crossings passed.
+
+A further repair that moves cells would need another detailed route, with
+the same effect. The speed grade's last stage therefore changes no wire:
+flow/bogra_bme_p4_1g1/vt.tcl (``make vt LEVEL=bogra_bme_p4_1g1``) reads a
+copy of the repair stage's final database and extraction, gives every LVT
+or RVT combinational cell on a path under 5 ps its SLVT twin (same
+footprint and pins), rounds until no path is under the margin, and times
+hold at FF again; a swap that brings hold under the margin stops the
+stage. On h2 (commit 29e5e66)::
+
+    VT before  setup -38.20 ps, hold 8.42 ps, 55 setup endpoints under the margin
+    VT round 1: 156 cells given their SLVT twin
+    VT after   setup 5.19 ps, hold 8.42 ps, 0 setup endpoints under the margin
+
+``repair_timing -setup -sequence vt_swap`` would have made the same kind
+of change, but stopped with a segmentation fault on this database in a
+stand-alone session, so the stage walks the paths itself.
+
+The first start of the new stage found its settings section in the flow
+settings followed by an empty line that the repair stage's digest reads,
+so it began the repair stage again; it was stopped after 30 seconds, while
+reading libraries, before it wrote any file. The repair stage's results
+on disk are those of the run at 5819053. Its stamp, which the stage
+deletes when it starts, was written again with the digest of its inputs,
+computed with the stage's own command once the empty line was gone
+(commit ec119ad), and found equal to the digest of the inputs at 5819053.
+
+6. Runs h1 and h2
+=================
 
 Run h1 started from a fresh clone with an empty build folder at commit
 4f8030b (``make final LEVEL=bogra_bme_p4_1g1``, 8 threads). Its route
 stage ran again at commit 4f9e6f1, with the spacing rule moved after
-global routing (section 4); synthesis to clock tree were up to date. Its
-figures so far, at 0.909 ns, from the flow's reports:
+global routing, and its session ended in the third pass of detailed
+routing (section 4). Run h2 is h1's clone and work folder at commit
+eccfcc2, without the spacing rule: ``make signoff LEVEL=bogra_bme_p4_1g1``
+found synthesis to clock tree up to date and ran the route stage again
+from the clock tree's database. Figures at 0.909 ns, from the flow's
+reports:
 
 ==============================  ==============================================
-Figure                          h1
+Figure                          h1 and h2
 ==============================  ==============================================
 Cells after synthesis           74,823, 4,604 of them buffers removed before
                                 placement
@@ -308,14 +360,47 @@ After placement repair          76,813 instances
 Clock tree, after repair        setup -15.3 ps, TNS -64.8 ps, hold +14.1 ps,
                                 2,667 hold buffers
 Global route, after repair      setup -1.9 ps, TNS -2.6 ps, hold +15.0 ps,
-                                80 more hold buffers, no overflow
-Result nets with the rule       702
-Detailed route, first pass      60 minutes, 44,525 violations (d3: 14
-                                minutes, 32,295)
-Detailed route, second pass     93 minutes, 8,953 violations (d3: 15
-                                minutes, 6,658); the third pass was
-                                running when this record was written
+                                80 more hold buffers, no overflow (the same
+                                in h1 and h2)
+Detailed route, h1 (rule)       passes of 60 and 93 minutes, 44,525 and
+                                8,953 violations, stopped in the third
+Detailed route, h2 (no rule)    54 minutes, 32,043 violations after the
+                                first pass and 6,166 after the second (d3:
+                                32,295 and 6,658), 0 after the ninth
+Final, before repair            setup -24.9 ps, TNS -246.8 ps (flow's
+                                report); 112 slew violations; hold +3.7 ps
+Repair stage                    788 cells new or resized, every net routed
+                                again (47 minutes), setup -38.2 ps and hold
+                                +8.4 ps once extracted
+Threshold-voltage stage         156 cells to SLVT, setup +5.2 ps, hold
+                                +8.4 ps
 ==============================  ==============================================
+
+h2's final layout before the repair stage fails on 48 endpoints with the
+functional constraints (runs/bogra_bme_p4_1g1/failing_endpoints_h2.txt,
+TNS -444.0 ps), against d3's 54 at 0.909 ns::
+
+    core_clk>core_clk  g_panel.u_ranker -> g_panel.u_ranker            6  -24.9
+    core_clk>core_clk  g_panel.u_acc_store -> g_panel.u_acc_store     13  -20.1
+    core_clk>core_clk  port core_rst_n -> u_regfile                   23  -16.8
+    core_clk>core_clk  ...u_lane.u_square_q -> ...u_square_q           1  -11.7
+    core_clk>core_clk  port core_rst_n -> g_panel.u_ranker             5   -3.1
+
+The ranker class went from 49 endpoints and -84.6 ps to 6 and -24.9 ps
+with the synthesis buffers removed (section 2). The accumulator store's
+write-data select and the reset into the register file are new classes:
+neither failed on d3's layout at 0.909 ns (run s3), and on h2's they miss
+by up to 20.1 and 16.8 ps. Their cause in h2's placement was not traced.
+The repair stage and the threshold-voltage stage closed them (section 5).
+
+The result nets to the register file carry the same excess load as in d3
+(runs/bogra_bme_p4_1g1/result_nets_h2.txt): the twenty worst have 1.3 to
+1.7 times the estimated load once extracted (``res_intf[156]``: 16.1 fF
+estimated, 27.4 fF extracted, slew 204.9 against 362.4 ps), 1.02 times
+over all 1,232. The estimate before routing still leaves out the coupling
+within the bus, so it and the extraction do not agree; the repair stage
+mends the slew on the extracted load (112 slew violations before, none
+after).
 
 The hold buffers at global route, by the class of their endpoint
 (``make report-hold LEVEL=bogra_bme_p4_1g1 HOLD_ODB=5_1_grt.odb``)::
@@ -327,26 +412,28 @@ The hold buffers at global route, by the class of their endpoint
     hold_classes: port           346  12.6%        343
     hold_classes: other          888  32.3%        760
 
-The detailed router's first pass took four times as long as d3's, and
-why is not known yet: the netlist differs from d3's (no synthesis
-buffers) and 702 nets carry a spacing rule. Which of the two costs the
-time was not tried, since a second detailed route does not fit in memory
-beside h1's.
-
 7. Still open
 =============
 
-- Run h1 has not finished detailed routing, so the speed grade has no
-  routed layout yet and has not passed the sign-off command. Its repair
-  stage, own checks, sign-off, record, release and views all wait for it.
-- The change of section 5 against DRT-1231 has not yet run to the end of a
-  detailed route.
-- Whether the spacing rule of the result nets brings the extraction to the
-  estimate is not measured yet, and the rule may be what slows the
-  detailed router (section 6). Buffering the long result nets by length
-  is the alternative if it is.
+- SIGNOFF_STATUS_PLACEHOLDER
+- The repair stage routes every net again (47 minutes and 28.8 GB in h2).
+  Routing only the nets of changed cells and the nets over them still
+  stops on DRT-1231 at pins of unchanged flops, so the cause found in
+  trial e5 is not the whole cause (section 5).
+- The estimate before routing and the extraction of the result nets do not
+  agree: 1.3 to 1.7 times the estimated load on the twenty worst nets in
+  h2, as in d3. The spacing rule, in two versions, made the detailed
+  router four times slower and was dropped; buffering the nets by length
+  was not tried. Their slew is mended on the extracted load by the repair
+  stage instead (section 6).
+- The accumulator store's write-data select and ``core_rst_n`` into the
+  register file fail in h2's layout before the repair stage, and not in
+  d3's; why was not traced (section 6).
 - ``repair_design`` buffers the select net as a short chain of BUFx24,
   not as a balanced tree (section 2).
+- ``repair_timing -sequence vt_swap`` stopped with a segmentation fault on
+  h2's database, so the threshold-voltage stage walks the failing paths
+  itself (section 5).
 - The speed grade's functional SDC repeats the budgets of the 1.0 GHz
   one with its own clocks. Making the period a variable of one shared file
   would change a stage input of both released levels, so it waits for
