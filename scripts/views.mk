@@ -151,7 +151,7 @@ view-check-liberty:
 
 view-check-sdc:
 	$(VIEW_PYTHON) scripts/view_check_sdc.py --report $(SIGNOFF_RUN)/report.json \
-	  $(foreach mode,$(VIEW_MODES),--constraints constraints/bogra_bme_$(mode).sdc) $(VIEW_SLACK)
+	  $(foreach mode,$(VIEW_MODES),--constraints $(call view_mode_sdc,$(mode))) $(VIEW_SLACK)
 
 view-checks:
 	@failed=""; \
