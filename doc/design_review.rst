@@ -146,9 +146,10 @@ G3     Paths over one AXI cycle lose 182 ps,   high      d3's layout timed at 0.
        and d3's reports show five paths a                  every failing endpoint listed by class      failing_endpoints.txt (run s3):
        group                                               and clock pair                              54 endpoints, none in the AXI
                                                                                                        domain
-G4     Setup repair after routing speeds up    medium    The repair stage repairs hold to the 15 ps  Trial e5 on d3's layout: hold
-       short hops and erodes hold                          margin after setup, and times hold at FF    +7.8 to +15.0 ps before routing;
-                                                           again after its SLVT swaps                  h1's repair stage not yet run
+G4     Setup repair after routing speeds up    medium    The repair stage repairs hold to the 15 ps  h2: hold +15.0 ps before routing,
+       short hops and erodes hold                          margin after setup, and times hold at FF    +8.4 ps extracted; unchanged by
+                                                           again after its SLVT swaps; the             the 156 SLVT swaps of the vt
+                                                           threshold-voltage stage does the same       stage; sign-off sg3: +8.4 ps, FF
 =====  ======================================  ========  ==========================================  ==================================
 
 The timing classes of ``bogra_bme_p4`` at 0.909 ns are listed below, each
@@ -158,15 +159,20 @@ with its cause, its fix and the run that measured it.
 No.    Class                                   Severity  Fix                                         Covered by
 =====  ======================================  ========  ==========================================  ==================================
 T1     Ranker ``pair_first`` to ``beam_sig``   high      As G1                                       s3: -84.6 ps over 49 endpoints;
-       through a chain of ten repeaters                                                                h1 at global route: +1.6 to
-                                                                                                       +64.5 ps by panel
-T2     Result nets to the register file over   medium    Twice the minimum spacing on M4 to M7 for   d3: extracted load up to 1.8
-       the slew limit once routed, from                    the 702 result nets over 40 um, after       times the estimate (27.6 against
-       coupling within their bus                           global routing                              17.3 fF); h1 not yet routed
-T3     The repair on the routed database       medium    Only the nets of new and resized cells,     e5 and e6: DRT-1231; e7 and h1
-       routed every net again, since routing               and the nets over those cells, are          not run to the end
-       only the changed nets stopped on                    routed again
-       DRT-1231
-T4     Accumulator loop, reset into the        low       None needed                                 s3: +89.9 ps (loop), +57.4 ps
-       register file and the AXI domain                                                                (reset); h1 not yet routed
+       through a chain of ten repeaters                                                                h2 before repair: -24.9 ps over
+                                                                                                       6; final layout +12.9 ps (own
+                                                                                                       timing, functional SDC)
+T2     Result nets to the register file over   medium    Repair of slew on the extracted load in     d3 and h2: extracted load 1.3 to
+       the slew limit once routed, from                    the repair stage; twice the minimum         1.8 times the estimate on the
+       coupling within their bus                           spacing (h1) made the router four times     twenty worst; h2: 112 slew
+                                                           slower and was dropped                      violations to 0; estimate and
+                                                                                                       extraction still disagree
+T3     The repair on the routed database       medium    Every net routed again from its guides in   h2: local route stopped on
+       routed every net again, since routing               one detailed route, then SLVT twins on      DRT-1231; every net routed again
+       only the changed nets stopped on                    paths under 5 ps with no wire changed       in 47 min, setup -38.2 ps, then
+       DRT-1231                                            (vt stage)                                  +5.2 ps after the vt stage
+T4     Accumulator loop, reset into the        low       None for the loop; the reset into the       Loop report of h2: +101.0 ps over
+       register file and the AXI domain                    register file by the repair and vt          256 endpoints; sg3: core_rst_n
+                                                           stages                                      to the register file's read data
+                                                                                                       +35.9 ps
 =====  ======================================  ========  ==========================================  ==================================

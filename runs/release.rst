@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. release.rst : releases 1.0 (bogra_bme) and 1.1 (bogra_bme_p4)
+.. release.rst : releases 1.0 (bogra_bme), 1.1 (bogra_bme_p4) and 1.2 (bogra_bme_p4_1g1)
 .. ===========================================================================
 
-============================
-Release records 1.0 and 1.1
-============================
+=====================================
+Release records 1.0, 1.1 and 1.2
+=====================================
 
 1. Release
 ==========
@@ -158,3 +158,64 @@ derivative's repair stage), scripts/picture.mk (the picture of a level
 with a repair stage) and the new scripts/path_excerpt.py; none is an input
 of a ``bogra_bme`` flow stage. The README lists the shared files that
 changed before so9.
+
+6. Release 1.2: the speed grade at 1.1 GHz
+==========================================
+
+Release 1.2 adds the level ``bogra_bme_p4_1g1``: ``bogra_bme_p4`` closed at
+0.909 ns with its AXI clock at 1.818 ns, with the same ports, pin places
+and outline, under its own cell name. Its layout is that of run h2
+(runs/bogra_bme_p4_1g1/closure.rst): run h1's fresh clone with an empty
+build folder, synthesis to clock tree at commit 4f8030b, the route stage
+again at eccfcc2 without the spacing rule of the result nets, the repair
+stage at 5819053 and the threshold-voltage stage at 29e5e66.
+
+==========  ==============================================  ================================================
+Run         Command                                         Verdict
+==========  ==============================================  ================================================
+sg2         ``make signoff LEVEL=bogra_bme_p4_1g1`` at      Own checks PASS, then ``SIGNOFF PASS
+            29e5e66                                         bogra_bme_p4_1g1: 29 passed; not applicable:
+                                                            frozen, antenna, rebuilt, levels, faults``; its
+                                                            record check read the row that sg3 had written
+sg3         ``signoff run signoff/bogra_bme_p4_1g1.toml     ``SIGNOFF PASS``, 28 passed, record written
+            --record`` at 29e5e66, beside sg2               into runs/signoff.csv
+==========  ==============================================  ================================================
+
+``make views LEVEL=bogra_bme_p4_1g1`` on run h2 and sign-off run sg2 wrote
+the same set of files as for the other levels into
+``build/views/bogra_bme_p4_1g1/``. Its first run failed its SDC check,
+which compared the 1.0 GHz functional constraints with those that sign-off
+had read; the check now takes each level's own (commit d2ea01e). Its
+checks::
+
+    view_check_lef: pins LEF 422, GDS 422, only in LEF 0, only in GDS 0
+    view_check_lef: pin layers (LEF/GDS) M4 293/293, M5 127/127, M9 2/2
+    view_check_lef: PASS
+    view_check_liberty: build/views/bogra_bme_p4_1g1/bogra_bme_p4_1g1_SS.lib: cell bogra_bme_p4_1g1, 422 pins, time unit 1ps
+    view_check_liberty:   core_rst_n -> desc_ready: combinational, rise 69.2, fall 76.5 at the least load
+    view_check_liberty:   axi_rst_n -> s_axil_arready: combinational, rise 92.5, fall 99.5 at the least load
+    view_check_liberty: PASS
+    view_check_sdc: mode   corner  slack           sign-off ps  hand-off ps  difference
+    view_check_sdc: func   SS      setup           5.189        5.189        +0.000      ok
+    view_check_sdc: func   FF      hold            8.419        8.419        +0.000      ok
+    view_check_sdc: shift  SS      setup           1847.617     1847.616     -0.001      ok
+    view_check_sdc: PASS (within 1 ps)
+    views: PASS, build/views/bogra_bme_p4_1g1
+
+The lines above are an excerpt of the second run's log. Every Liberty
+carries the four reset feed-through arcs, and the largest difference
+between the stand-alone SDC and sign-off over both modes, three corners
+and the endpoint kinds (36 comparisons) was 0.044 ps.
+
+Both results of the statement of work are delivered at 1.1 GHz: the
+directed zero-power sweep passed bit-exact against the model on the RTL
+and on the final netlist (the bench and gate-level checks of sg2 and sg3),
+and runs/bogra_bme_p4_1g1/accumulator_loop.txt lists all 256
+accumulator-loop endpoints of run h2 at SS with 5% OCV at 0.909 ns, the
+worst at +101.0 ps.
+
+Releases 1.0 and 1.1 stay as released: no input of a flow stage of
+``bogra_bme`` or ``bogra_bme_p4`` changed (their stage digests equal the
+stamps of runs c2 and d3). The shared files that changed are the Makefile,
+the own-check scripts, scripts/views.mk, scripts/gen_p4_top.sh and the CI
+script; none is a flow-stage input of those levels.

@@ -75,6 +75,14 @@ e7 (e5, nets over cells)  4        eco     n/a         n/a        n/a        n/a
 h1 (1g1, clean)           4        cts     -15.3       -64.8      +14.1      n/a       n/a    2,667 hold buffers
 h1, first route           4        grt     -1.7        -2.3       n/a        0         n/a    stopped in detailed route
 h1, second route          4        grt     -1.9        -2.6       +15.0      0         n/a    80 more hold buffers
+h1, second route          4        route   n/a         n/a        n/a        n/a       8,211  stopped in the third pass
+h2 (h1, no spacing rule)  4        final   -24.9       -246.8     +3.7       0         0      48 failing endpoints
+h2, first repair          4        eco     +11.6       0          +15.0      n/a       n/a    stopped, DRT-1231 (estimate)
+h2, second repair         4        eco     n/a         n/a        n/a        n/a       n/a    stopped, stalled at 15,293
+h2, third repair          4        eco     -38.2       -1,144.8   +8.4       n/a       0      every net routed again
+h2, vt stage              4        vt      +5.2        0          +8.4       n/a       0      156 cells to SLVT
+sg2 (sign-off of h2)      4        vt      +5.2        0          +8.4       n/a       0      SIGNOFF PASS, 29 checks
+sg3 (record of h2)        4        vt      +5.2        0          +8.4       n/a       0      SIGNOFF PASS, record written
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
@@ -88,12 +96,17 @@ further clones were stopped during placement, once c1's sign-off had shown
 a fault in the new placement hook and once to raise the hold margin, and
 decided nothing.
 
-Runs s3 to h1 are those of the 1.1 GHz speed grade ``bogra_bme_p4_1g1``,
+Runs s3 to h2 are those of the 1.1 GHz speed grade ``bogra_bme_p4_1g1``,
 recorded in runs/bogra_bme_p4_1g1/closure.rst. Its figures are at 0.909 ns
 (s3 times run d3's layout with the speed grade's constraints). Run h1
 started from a fresh clone with an empty build folder at commit 4f8030b;
 its route stage ran again at commit 4f9e6f1 with the spacing rule of the
-result nets moved after global routing.
+result nets moved after global routing. Run h2 is h1's clone and work
+folder at commit eccfcc2, without the rule, from the route stage on; its
+repair stage ran to its end at 5819053 and its threshold-voltage stage at
+29e5e66. The first repair row is the stage's own estimate before routing;
+the third's figures are from the functional constraints on its extraction
+(scripts/failing_endpoints.tcl).
 
 Release 1.0 is commit c570a61, with the layout of run c2 and sign-off runs
 so7 and so8 (release.rst). Release 1.1 is commit 32aa076, which adds the

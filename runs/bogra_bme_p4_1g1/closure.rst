@@ -412,10 +412,54 @@ The hold buffers at global route, by the class of their endpoint
     hold_classes: port           346  12.6%        343
     hold_classes: other          888  32.3%        760
 
-7. Still open
+7. Sign-off of h2
+=================
+
+``make signoff LEVEL=bogra_bme_p4_1g1`` in h2's clone at commit 29e5e66
+(run sg2) found every stage up to date, passed the own checks and ended
+with ``SIGNOFF PASS bogra_bme_p4_1g1: 29 passed``; ``signoff run
+signoff/bogra_bme_p4_1g1.toml --record`` beside it (run sg3) passed 28
+checks and wrote the level's figures into runs/signoff.csv, which sg2's
+record check then read. Figures of sg3 and the own checks:
+
+==============================  ==============================================
+Figure                          h2
+==============================  ==============================================
+Setup, func, SS                 +5.2 ps, the accumulator store's
+                                ``x_sel_w3`` to ``w_data[5]``
+Setup, shift, SS                +1,847.6 ps (output), +4,784.8 ps
+Hold, func, FF                  +8.4 ps, a ranker ``pair_sig`` to the
+                                store's scan input
+Core clock at SS                insertion 263.5 to 321.1 ps, skew 57.7 ps;
+                                ``axi_clk`` 322.7 to 328.8 ps (own check)
+Max slew, SS                    289 ps (limit 320)
+Static IR drop                  0.93% VDD, 0.99% VSS
+Power, workload at TT           95.3 mW, macros 74.8 mW
+SLVT share                      3.40% of cells (own check)
+Hold buffers                    2,962, 3.8% of 78,621 standard cells:
+                                scan 1,402, other 1,022, port 346, macro 192
+Utilization                     51.0% at the start, 55.5% final
+Accumulator loop                +101.0 ps over 256 endpoints
+Routing, DRC, LVS               0 violations, pass, pass
+==============================  ==============================================
+
+The five worst setup paths at SS and the worst hold paths at FF of each
+path group are in runs/bogra_bme_p4_1g1/worst_paths.txt
+(``scripts/path_excerpt.py`` on sg3's path reports). The reset into the
+register file keeps +35.9 ps against the AXI clock (``core_rst_n`` to
+``s_axil_rdata[3]``).
+
+The speed grade's own failing-endpoint script, timing the final layout
+with the functional constraints at SS, reads three ``core_rst_n`` paths
+into the register file at up to -2.2 ps, and the worst core-to-AXI path at
++17.0 ps where sg3 reads +35.9 ps; on paths between registers it agrees
+with sign-off. The script's view of input ports differs from the sign-off
+command's by up to 19 ps; why was not traced, and the sign-off figures
+above are the level's.
+
+8. Still open
 =============
 
-- SIGNOFF_STATUS_PLACEHOLDER
 - The repair stage routes every net again (47 minutes and 28.8 GB in h2).
   Routing only the nets of changed cells and the nets over them still
   stops on DRT-1231 at pins of unchanged flops, so the cause found in

@@ -14,7 +14,7 @@ The design is built at three levels from the same RTL, listed below.
 |---|---|---|---|---|---|---|
 | `bogra_bme` | 3 | 1.0 GHz | 192 bits, six lanes | six register files, sequence store | 116.64 x 174.96 um | 1.0 |
 | `bogra_bme_p4` | 4 | 1.0 GHz | 256 bits, eight lanes | eight register files, sequence store | 132.48 x 198.72 um | 1.1 |
-| `bogra_bme_p4_1g1` | 4 | 1.1 GHz | 256 bits, eight lanes | eight register files, sequence store | 132.48 x 198.72 um | not signed off |
+| `bogra_bme_p4_1g1` | 4 | 1.1 GHz | 256 bits, eight lanes | eight register files, sequence store | 132.48 x 198.72 um | 1.2 |
 
 `bogra_bme_p4` is the top of `bogra_bme` at `PANELS` = 4 under its own
 name (rtl/p4/bogra_bme_p4.v, written by scripts/gen_p4_top.sh), with its
@@ -27,7 +27,9 @@ that it can take `bogra_bme_p4`'s place at the top. Its AXI4-Lite clock
 is half the core clock, 550 MHz. Its top is generated under its own name
 (rtl/p4_1g1), and it has its own constraints
 (constraints/bogra_bme_p4_1g1_func.sdc), flow settings
-(flow/bogra_bme_p4_1g1, on `bogra_bme_p4`'s hooks) and work folder.
+(flow/bogra_bme_p4_1g1, on `bogra_bme_p4`'s hooks) and work folder, and
+one more stage after the repair stage (`make vt`, threshold-voltage swaps
+on the routed layout). Its layout is in runs/bogra_bme_p4_1g1/layout.png.
 
 ![Final layout of run d3, bogra_bme_p4](runs/bogra_bme_p4/layout.png)
 
@@ -65,27 +67,28 @@ The targets are the specification's, from the locked limits of each level.
 The figures of `bogra_bme` come from run c2 and its sign-off runs so7 and
 so8, those of `bogra_bme_p4` from run d3 and its sign-off runs sp7 and
 sp8. The speed grade is timed at its own clocks (0.909 and 1.818 ns); its
-figures come from run h1, so far to global routing, and from sign-off run
-sg1 (lock, design and bench only). runs/ holds the run table and the
+figures come from run h2 (run h1's fresh clone, routed again without the
+result nets' spacing rule) and its sign-off runs sg2 (`make signoff`) and
+sg3 (`--record`). runs/ holds the run table and the
 records (runs/closure.rst for `bogra_bme`, runs/bogra_bme_p4/ for the
 derivative, runs/bogra_bme_p4_1g1/ for the speed grade).
 
 | Target | Limit | `bogra_bme` (run) | `bogra_bme_p4` (run) | `bogra_bme_p4_1g1` at 0.909 ns (run) |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV | slack at least 0 | +49.7 ps func, +1,821 ps shift (so7) | +6.4 ps func, +1,845.1 ps shift (sp7) | -1.9 ps at global route, not yet routed (h1) |
-| Hold at SS, TT and FF | slack at least 0 | +10.7 ps, FF (so7) | +9.4 ps, FF (sp7) | +15.0 ps at global route (h1) |
-| Core clock insertion, skew at SS | at most 350 ps, 80 ps | 284.3 ps, 28.6 ps (c2, own clock check) | 326.0 ps, 54.0 ps (d3, own clock check) | open (h1 not routed) |
-| Throughput | at least 1.99 subcarriers per panel per cycle | 2.0000 (bench workload) | 2.0000 (bench workload) | 2.0000 (bench workload, sg1) |
-| Result latency | at most 300 cycles | 153 cycles, 153 to 158 by the last burst's end (bench) | 153 cycles, 153 to 158 (bench) | 153 cycles (bench, sg1) |
-| Cells | ceiling 100,000 and 150,000 | 57,790 after synthesis, 62,351 placed (so7) | 74,814 after synthesis, 81,645 placed (sp7) | 74,823 after synthesis, 76,813 after placement repair (h1) |
-| Outline | at most 20,408 and 26,327 um2, 1.5:1, about 53% at the start | 20,407 um2, 52.9% at the start, 55.6% final (c2) | 26,326 um2, 52.5% at the start, 55.7% final (d3) | 26,326 um2, 51.0% at the start (h1's placement, floorplan check) |
-| Static IR drop | at most 3% per rail | 1.83% VDD, 0.85% VSS (so7) | 0.93% VDD, 0.91% VSS (sp7) | open (h1 not routed) |
-| SLVT share | at most 25% of cells | 2.65% (c2, own Vt check) | 2.74% (d3, own Vt check) | open (h1 not routed) |
-| Routing | M2 to M7 signals, M8 and M9 power | met, 0 router violations (so7) | met, 0 router violations (sp7) | open (h1 in detailed routing) |
-| DRC, LVS | no error beyond a stock block's | pass (so7) | pass (sp7) | open (h1 not routed) |
-| Power, workload | reported | 66.6 mW, macros 52.1 mW (so7) | 86.7 mW, macros 68.1 mW (sp7) | open (h1 not routed) |
-| Max slew at SS | at most 320 ps (Liberty) | met (so7) | met, worst 284 ps (sp7; run d1 had 55 pins over) | open (h1 not routed) |
-| Hold buffers | none set | 2,053, 3.3% of cells (c2) | 2,711, 3.3% of cells (d3) | 2,747 by global route (h1) |
+| Setup at SS, 5% OCV | slack at least 0 | +49.7 ps func, +1,821 ps shift (so7) | +6.4 ps func, +1,845.1 ps shift (sp7) | +5.2 ps func, +1,847.6 ps shift (sg3) |
+| Hold at SS, TT and FF | slack at least 0 | +10.7 ps, FF (so7) | +9.4 ps, FF (sp7) | +8.4 ps, FF (sg3) |
+| Core clock insertion, skew at SS | at most 350 ps, 80 ps | 284.3 ps, 28.6 ps (c2, own clock check) | 326.0 ps, 54.0 ps (d3, own clock check) | 321.1 ps, 57.7 ps (h2, own clock check) |
+| Throughput | at least 1.99 subcarriers per panel per cycle | 2.0000 (bench workload) | 2.0000 (bench workload) | 2.0000 (bench workload, sg3) |
+| Result latency | at most 300 cycles | 153 cycles, 153 to 158 by the last burst's end (bench) | 153 cycles, 153 to 158 (bench) | 153 cycles (bench, sg3) |
+| Cells | ceiling 100,000 and 150,000 | 57,790 after synthesis, 62,351 placed (so7) | 74,814 after synthesis, 81,645 placed (sp7) | 74,823 after synthesis, 78,621 standard cells final (h2) |
+| Outline | at most 20,408 and 26,327 um2, 1.5:1, about 53% at the start | 20,407 um2, 52.9% at the start, 55.6% final (c2) | 26,326 um2, 52.5% at the start, 55.7% final (d3) | 26,326 um2, 51.0% at the start, 55.5% final (h2) |
+| Static IR drop | at most 3% per rail | 1.83% VDD, 0.85% VSS (so7) | 0.93% VDD, 0.91% VSS (sp7) | 0.93% VDD, 0.99% VSS (sg3) |
+| SLVT share | at most 25% of cells | 2.65% (c2, own Vt check) | 2.74% (d3, own Vt check) | 3.40% (h2, own Vt check) |
+| Routing | M2 to M7 signals, M8 and M9 power | met, 0 router violations (so7) | met, 0 router violations (sp7) | met, 0 router violations (sg3) |
+| DRC, LVS | no error beyond a stock block's | pass (so7) | pass (sp7) | pass (sg3) |
+| Power, workload | reported | 66.6 mW, macros 52.1 mW (so7) | 86.7 mW, macros 68.1 mW (sp7) | 95.3 mW, macros 74.8 mW (sg3) |
+| Max slew at SS | at most 320 ps (Liberty) | met (so7) | met, worst 284 ps (sp7; run d1 had 55 pins over) | met, worst 289 ps (sg3) |
+| Hold buffers | none set | 2,053, 3.3% of cells (c2) | 2,711, 3.3% of cells (d3) | 2,962, 3.8% of cells (h2) |
 
 ## Results of the statement of work
 
@@ -99,57 +102,68 @@ derivative, runs/bogra_bme_p4_1g1/ for the speed grade).
   worst +276.5 ps, run c2, `make loop-report`) and
   runs/bogra_bme_p4/accumulator_loop.txt for `bogra_bme_p4` (256 endpoints
   of eight macros, worst +180.9 ps, run d3).
-* For the speed grade, the directed sweep passes on the RTL (sign-off run
-  sg1, bench checks at commit 7bcf071); the gate-level run and the loop
-  report at 0.909 ns wait for h1's routed layout. On run d3's layout timed
-  at 0.909 ns the loop keeps +89.9 ps over its 256 endpoints (run s3).
+* For the speed grade `bogra_bme_p4_1g1`, the directed sweep is bit-exact
+  on the RTL and on the final netlist of run h2 (bench and gate-level
+  checks of sign-off runs sg2 and sg3), and
+  runs/bogra_bme_p4_1g1/accumulator_loop.txt lists all 256 loop endpoints
+  of h2 at SS with 5% OCV at 0.909 ns, the worst at +101.0 ps, none
+  negative (`make loop-report LEVEL=bogra_bme_p4_1g1`).
 
 ## Status
 
-`bogra_bme` and `bogra_bme_p4` are signed off. The speed grade
-`bogra_bme_p4_1g1` is not signed off yet: its first run from a fresh clone
-(h1) has reached detailed routing, and no layout of it has passed the
-sign-off command. What it has so far:
+All three levels pass the sign-off command. `bogra_bme` and `bogra_bme_p4`
+are released (1.0 and 1.1). The speed grade `bogra_bme_p4_1g1` passed it
+on the layout of run h2: `make signoff LEVEL=bogra_bme_p4_1g1` (run sg2:
+own checks PASS, then the sign-off command) and `signoff run
+signoff/bogra_bme_p4_1g1.toml --record` beside it (run sg3: `SIGNOFF PASS
+bogra_bme_p4_1g1: 28 passed`, figures written into runs/signoff.csv).
+runs/bogra_bme_p4_1g1/closure.rst records the runs, the classes and what
+is still open, and runs/bogra_bme_p4_1g1/worst_paths.txt the worst setup
+and hold paths of sg3.
 
-* Its RTL passes the sign-off command's lock, design and bench checks
-  (throughput 2.0000, result latency 153 cycles), and its placed database
-  passes the early sign-off run and the floorplan check, with every port
-  where `bogra_bme_p4` has it.
-* Run d3's layout timed at 0.909 ns fails on 54 endpoints, all within
+* Run d3's layout timed at 0.909 ns failed on 54 endpoints, all within
   `core_clk`: 49 from each ranker's `pair_first` (worst -84.6 ps), 4 in a
-  squarer and 1 in the sequencer; no path to or from the AXI domain fails
-  (runs/bogra_bme_p4_1g1/failing_endpoints.txt).
+  squarer and 1 in the sequencer; no path to or from the AXI domain failed
+  (runs/bogra_bme_p4_1g1/failing_endpoints.txt, run s3).
 * The ranker's select class came from a chain of ten repeaters that
   synthesis built and no repair rebuilt. The speed grade removes the
-  synthesis buffers before placement, so the select is buffered as a tree
-  (at most four repeaters in series, own check `make check-select`).
-  No RTL changed.
-* The result nets to the register file follow their guides on M5 and M7,
-  and their extra load after routing is coupling within their bus. They
-  get twice the minimum spacing on M4 to M7 after global routing.
-* The repair stage on the routed database repairs setup, then hold, and
-  routes again only the nets of changed cells and the nets over them;
-  its first full run is h1's.
+  synthesis buffers before placement, so the select is buffered by
+  location (at most four repeaters in series, own check `make
+  check-select`). No RTL changed. In h2 the class had -24.9 ps over 6
+  endpoints before the repair stage, and +12.9 ps on the final layout (own
+  timing with the functional constraints).
+* The result nets to the register file carry 1.3 to 1.7 times the
+  estimated load once routed, from coupling within their bus. Twice the
+  minimum spacing on them made the detailed router four times slower (run
+  h1) and was dropped; the repair stage mends their slew on the extracted
+  load. The estimate and the extraction still disagree.
+* The repair stage on the routed database repairs slew, setup and then
+  hold before routing. Routing only the changed nets stopped on DRT-1231
+  in h2, so it routes every net again (47 minutes); that took setup from
+  +11.6 to -38.2 ps once extracted. The last stage, `make vt`, then gave
+  156 cells on the failing paths their SLVT twin, with no wire changed,
+  and timed hold at FF again: setup +5.2 ps, hold +8.4 ps.
 
-Run h1 reached global routing with setup at -1.9 ps (TNS -2.6 ps) and
-hold at +15.0 ps at 0.909 ns, with no overflow. Its detailed routing is
-four to six times slower than run d3's: the first two passes took 60 and
-93 minutes and left 44,525 and 8,953 violations (d3: 14 and 15 minutes,
-32,295 and 6,658). The third pass was running at this commit. runs/bogra_bme_p4_1g1/closure.rst
-records the runs and what is still open.
+Run h1 started from a fresh clone with an empty build folder at commit
+4f8030b and ran synthesis to global routing; run h2 is the same clone and
+work folder without the spacing rule, from the route stage on (commits
+eccfcc2 to 29e5e66). The worst setup paths of the final layout are the
+accumulator store's write-data select (+5.2 ps); `core_rst_n` into the
+register file keeps +35.9 ps against the AXI clock.
 
-The CI script, now with the speed grade's checks and the three levels side
-by side, passed on a clean clone at commit 029ce11 with an empty HOME
-(`ci: 15 passed, 0 failed`, 40 minutes at low priority beside h1's
-detailed route).
+The CI script, with the speed grade's checks and the three levels side
+by side, passed on a clean clone at commit cfda666 with an empty HOME
+(`ci: 15 passed, 0 failed`, 33 minutes at low priority beside h2's repair
+stage).
 
 The released levels were not rebuilt: no input of their flow stages
 changed (their stage digests equal the stamps of runs c2 and d3). The
 shared files that changed are the Makefile (the new level, the repair
-scripts by level, the pin reference of the floorplan check), the own-check
-scripts (the new level and its constraints by name), the views make file
-(constraints by level), the generated-top script (a second top, the first
-byte-identical) and the CI script.
+scripts by level, the pin reference of the floorplan check, the speed
+grade's threshold-voltage stage), the own-check scripts (the new level and
+its constraints by name), the views make file (constraints by level), the
+generated-top script (a second top, the first byte-identical) and the CI
+script.
 
 `bogra_bme_p4` took three full runs from a fresh clone. Run d1 passed the own checks and every timing, DRC, LVS and IR
 check, and failed slew: 55 pins over 320 ps on the routed nets from the
@@ -204,15 +218,17 @@ The derivative's top is generated from it unchanged.
 
 ## Hand-off views
 
-`make views` (and `make views LEVEL=bogra_bme_p4`) writes the views from the
+`make views` (and `make views LEVEL=bogra_bme_p4` or
+`LEVEL=bogra_bme_p4_1g1`) writes the views from the
 final database and the sign-off run into build/views/LEVEL/: GDS, the final
 netlist with its scan chains, SPEF, the LEF abstract, Liberty at SS, TT and
 FF (one session a corner, without input driving cells), stand-alone SDC
 for each mode and corner, and the sign-off reports. It then checks the LEF
 against the GDS, the reset feed-through arcs in every Liberty, and the
 SDC's worst slack against the sign-off run's. doc/integration.rst
-describes them, and runs/release.rst records release 1.0's views and the
-views of release 1.1 (run d3, sign-off run sp7).
+describes them, and runs/release.rst records release 1.0's views, the
+views of release 1.1 (run d3, sign-off run sp7) and those of the speed
+grade (run h2, sign-off run sg2).
 
 ## Layout of the repository
 
@@ -244,8 +260,10 @@ GDS, about an hour at 8 threads), runs the own checks and then the
 sign-off command. `make signoff LEVEL=bogra_bme_p4` does the same for the
 derivative (about 90 minutes to GDS at 8 threads, then the repair stage,
 `make eco LEVEL=bogra_bme_p4`, about 65 minutes and 28 GB), and `make
-signoff LEVEL=bogra_bme_p4_1g1` for the speed grade, whose detailed routing
-alone took over an hour in run h1.
+signoff LEVEL=bogra_bme_p4_1g1` for the speed grade (in run h2 about an
+hour for global and detailed routing, then the repair stage, about an hour
+and 29 GB since it routes every net again, and the threshold-voltage stage,
+`make vt LEVEL=bogra_bme_p4_1g1`, seven minutes).
 The test command, which
 CI runs, is:
 
