@@ -286,7 +286,21 @@ holds at four panels. All twelve runs were also simulated with it in place,
 and ``desc_ready`` and ``irq`` changed at the same edges as without it. It
 stays listed as a survivor.
 
-8. Not tested
+8. The speed grade
+==================
+
+The level ``bogra_bme_p4_1g1`` is the RTL of ``bogra_bme_p4`` under another
+module name, so CI runs its lock and design checks and leaves the bench,
+coverage and mutant runs to those of ``bogra_bme_p4``; its own runs come
+with its sign-off. In sign-off run sg3 (run h2, clocks of 0.91 and 1.82 ns
+in the bench) all twelve bench runs passed, on the RTL and, from four
+initial states each, on the synthesized and the final netlist; the
+directed ZP sweep is among them. Lines reached 98.8% (726 of 735),
+branches 97.7% (342 of 350), and 29 of 30 mutants were caught, all 20 of
+control logic, and one more was proved equivalent. The survivor is the one of
+section 7, the group-close flag of lane 1 of panel 1.
+
+9. Not tested
 =============
 
 The wrap of ``SWEEP_COUNT`` after 65,536 sweeps is not tested, and neither

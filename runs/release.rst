@@ -162,7 +162,7 @@ changed before so9.
 6. Release 1.2: the speed grade at 1.1 GHz
 ==========================================
 
-Release 1.2 adds the level ``bogra_bme_p4_1g1``: ``bogra_bme_p4`` closed at
+Release 1.2 is commit 544dcb7. It adds the level ``bogra_bme_p4_1g1``: ``bogra_bme_p4`` closed at
 0.909 ns with its AXI clock at 1.818 ns, with the same ports, pin places
 and outline, under its own cell name. Its layout is that of run h2
 (runs/bogra_bme_p4_1g1/closure.rst): run h1's fresh clone with an empty
@@ -179,6 +179,10 @@ sg2         ``make signoff LEVEL=bogra_bme_p4_1g1`` at      Own checks PASS, the
                                                             record check read the row that sg3 had written
 sg3         ``signoff run signoff/bogra_bme_p4_1g1.toml     ``SIGNOFF PASS``, 28 passed, record written
             --record`` at 29e5e66, beside sg2               into runs/signoff.csv
+sg4         ``make signoff LEVEL=bogra_bme_p4_1g1`` at      Every stage up to date, own checks PASS, then
+            544dcb7                                         ``SIGNOFF PASS bogra_bme_p4_1g1: 29 passed``
+sg5         ``signoff run signoff/bogra_bme_p4_1g1.toml     ``SIGNOFF PASS``, the release bars met and
+            --release`` at 544dcb7, beside sg4              nothing open
 ==========  ==============================================  ================================================
 
 ``make views LEVEL=bogra_bme_p4_1g1`` on run h2 and sign-off run sg2 wrote

@@ -83,6 +83,8 @@ h2, third repair          4        eco     -38.2       -1,144.8   +8.4       n/a
 h2, vt stage              4        vt      +5.2        0          +8.4       n/a       0      156 cells to SLVT
 sg2 (sign-off of h2)      4        vt      +5.2        0          +8.4       n/a       0      SIGNOFF PASS, 29 checks
 sg3 (record of h2)        4        vt      +5.2        0          +8.4       n/a       0      SIGNOFF PASS, record written
+sg4 (sign-off of h2)      4        vt      +5.2        0          +8.4       n/a       0      SIGNOFF PASS, 29 checks
+sg5 (release, h2)         4        vt      +5.2        0          +8.4       n/a       0      SIGNOFF PASS, release bars
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
@@ -111,3 +113,5 @@ the third's figures are from the functional constraints on its extraction
 Release 1.0 is commit c570a61, with the layout of run c2 and sign-off runs
 so7 and so8 (release.rst). Release 1.1 is commit 32aa076, which adds the
 four-panel level with the layout of run d3 and sign-off runs sp7 and sp8.
+Release 1.2 is commit 544dcb7, which adds the speed grade with the layout
+of run h2 and sign-off runs sg4 and sg5.

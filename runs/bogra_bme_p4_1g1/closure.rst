@@ -420,7 +420,10 @@ The hold buffers at global route, by the class of their endpoint
 with ``SIGNOFF PASS bogra_bme_p4_1g1: 29 passed``; ``signoff run
 signoff/bogra_bme_p4_1g1.toml --record`` beside it (run sg3) passed 28
 checks and wrote the level's figures into runs/signoff.csv, which sg2's
-record check then read. Figures of sg3 and the own checks:
+record check then read. With that row committed (commit 544dcb7), ``make
+signoff LEVEL=bogra_bme_p4_1g1`` found every stage up to date and passed
+again (run sg4, 29 checks), and ``--release`` passed with nothing open (run
+sg5). Figures of sg3 and the own checks:
 
 ==============================  ==============================================
 Figure                          h2
@@ -447,7 +450,11 @@ The five worst setup paths at SS and the worst hold paths at FF of each
 path group are in runs/bogra_bme_p4_1g1/worst_paths.txt
 (``scripts/path_excerpt.py`` on sg3's path reports). The reset into the
 register file keeps +35.9 ps against the AXI clock (``core_rst_n`` to
-``s_axil_rdata[3]``).
+``s_axil_rdata[3]``). The worst paths that start in the AXI domain keep
++215.4 ps into ``core_clk`` (the register file's ``cfg_subband_width`` to
+the combiner's select) and +465.6 ps within ``axi_clk`` (``axi_rst_n`` to
+``s_axil_arready``), by the failing-endpoint script on the final layout;
+sign-off's worst over both clocks is the +5.2 ps above.
 
 The speed grade's own failing-endpoint script, timing the final layout
 with the functional constraints at SS, reads three ``core_rst_n`` paths
@@ -473,6 +480,8 @@ above are the level's.
 - The accumulator store's write-data select and ``core_rst_n`` into the
   register file fail in h2's layout before the repair stage, and not in
   d3's; why was not traced (section 6).
+- The own failing-endpoint script reads input-port paths up to 19 ps
+  worse than the sign-off command (section 7); the cause was not traced.
 - ``repair_design`` buffers the select net as a short chain of BUFx24,
   not as a balanced tree (section 2).
 - ``repair_timing -sequence vt_swap`` stopped with a segmentation fault on

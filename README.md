@@ -61,6 +61,20 @@ open). Release 1.0 is unchanged: `make signoff` still finds every stage of
 input of its flow stages changed since. The release record of both is
 runs/release.rst.
 
+Release 1.2 is commit 544dcb7. It adds the speed grade
+`bogra_bme_p4_1g1`: `bogra_bme_p4` closed at 1.1 GHz with its AXI clock
+at 550 MHz, the same ports, pin places and outline, under its own cell
+name, with a last flow stage that swaps threshold voltages on the routed
+layout. Its layout is that of run h2 (run h1's fresh clone with an empty
+build folder, routed again without the result nets' spacing rule). The
+sign-off command passed on it in `make signoff LEVEL=bogra_bme_p4_1g1`
+(runs sg2 and sg4, SIGNOFF PASS, 29 checks passed) and with its release
+bars (`signoff run signoff/bogra_bme_p4_1g1.toml --release`, run sg5,
+SIGNOFF PASS, nothing open), and `make views LEVEL=bogra_bme_p4_1g1`
+passed its checks. Releases 1.0 and 1.1 are unchanged (their stage
+digests equal the stamps of runs c2 and d3). runs/release.rst section 6
+records it.
+
 ## Targets and results
 
 The targets are the specification's, from the locked limits of each level.
@@ -111,8 +125,8 @@ derivative, runs/bogra_bme_p4_1g1/ for the speed grade).
 
 ## Status
 
-All three levels pass the sign-off command. `bogra_bme` and `bogra_bme_p4`
-are released (1.0 and 1.1). The speed grade `bogra_bme_p4_1g1` passed it
+All three levels pass the sign-off command and are released (1.0, 1.1
+and 1.2). The speed grade `bogra_bme_p4_1g1` passed it
 on the layout of run h2: `make signoff LEVEL=bogra_bme_p4_1g1` (run sg2:
 own checks PASS, then the sign-off command) and `signoff run
 signoff/bogra_bme_p4_1g1.toml --record` beside it (run sg3: `SIGNOFF PASS
@@ -152,9 +166,9 @@ accumulator store's write-data select (+5.2 ps); `core_rst_n` into the
 register file keeps +35.9 ps against the AXI clock.
 
 The CI script, with the speed grade's checks and the three levels side
-by side, passed on a clean clone at commit cfda666 with an empty HOME
-(`ci: 15 passed, 0 failed`, 33 minutes at low priority beside h2's repair
-stage).
+by side, passed on a clean clone at commit 544dcb7 with an empty HOME
+(`ci: 15 passed, 0 failed`, 33 minutes at low priority beside sign-off
+runs sg4 and sg5).
 
 The released levels were not rebuilt: no input of their flow stages
 changed (their stage digests equal the stamps of runs c2 and d3). The
