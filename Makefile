@@ -45,8 +45,13 @@ LEVEL_PLACE     = flow/bogra_bme_p4_1g1/pins.tcl flow/bogra_bme_p4/panel_regions
                   flow/bogra_bme_p4/reset_sizing.tcl
 LEVEL_ECO       = flow/bogra_bme_p4_1g1/eco.tcl flow/bogra_bme_p4/eco_swap.tcl
 LEVEL_VT        = flow/bogra_bme_p4_1g1/vt.tcl
+else ifeq ($(LEVEL),bogra_bme_p4_eco1)
+WORK_HOME      ?= build/eco1
+FLOW_CONFIGS    = flow/config.mk flow/bogra_bme_p4/config.mk eco/eco1/config.mk
+LEVEL_RTL       = $(sort $(wildcard rtl/bme_*.v)) rtl/p4/bogra_bme_p4.v eco/eco1/rtl.patch
+LEVEL_FLOORPLAN = flow/bogra_bme_p4/floorplan.tcl
 else
-$(error LEVEL is bogra_bme, bogra_bme_p4 or bogra_bme_p4_1g1, not $(LEVEL))
+$(error LEVEL is bogra_bme, bogra_bme_p4, bogra_bme_p4_1g1 or bogra_bme_p4_eco1, not $(LEVEL))
 endif
 LEVEL_SDC ?= flow/bogra_bme_flow.sdc constraints/bogra_bme_func.sdc
 LEVEL_ECO ?= flow/bogra_bme_p4/eco.tcl flow/bogra_bme_p4/eco_swap.tcl
@@ -58,12 +63,21 @@ ifeq ($(LEVEL),bogra_bme)
 LAST_STAGE = final
 else ifeq ($(LEVEL),bogra_bme_p4)
 LAST_STAGE = eco
+else ifeq ($(LEVEL),bogra_bme_p4_eco1)
+LAST_STAGE = eco1
 else
 LAST_STAGE = vt
 endif
 
+# ECO 1 keeps the cell name bogra_bme_p4, under which the flow files its
+# results in the ECO's own work folder.
+ifeq ($(LEVEL),bogra_bme_p4_eco1)
+RESULTS = $(WORK_HOME)/results/asap7/bogra_bme_p4/$(FLOW_VARIANT)
+REPORTS = $(WORK_HOME)/reports/asap7/bogra_bme_p4/$(FLOW_VARIANT)
+else
 RESULTS = $(WORK_HOME)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
-REPORTS = $(WORK_HOME)/reports/asap7/$(LEVEL)/$(FLOW_VARIANT)
+endif
+REPORTS ?= $(WORK_HOME)/reports/asap7/$(LEVEL)/$(FLOW_VARIANT)
 STAMPS  = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
 # ---------------------------------------------------------------------------
@@ -119,6 +133,12 @@ stage = digest=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null; echo '$(6)'; \
 # ---------------------------------------------------------------------------
 .PHONY: synth floorplan place cts route final
 
+# ECO 1 starts from the frozen design's final database, whose stages are
+# those of bogra_bme_p4.
+ifeq ($(LEVEL),bogra_bme_p4_eco1)
+synth floorplan place cts route final eco:
+	@$(MAKE) --no-print-directory $@ LEVEL=bogra_bme_p4
+else
 synth:
 	@$(call stage,synth,,$(SYNTH_INPUTS),$(SYNTH_SECTIONS),$(RESULTS)/1_synth.odb,$(SYNTH_DONT_USE),\
 	  $(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth synth)
@@ -163,6 +183,7 @@ eco: final
 	      cp $(STAMPS)/final.sha $(RESULTS)/6_pre_eco.final.sha; }; } && \
 	  $(ECO_RUNS) \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
+endif
 
 # Routing every net again in the repair stage changes the extracted load,
 # so the speed grade's repaired layout can miss setup again. Its last stage
@@ -181,6 +202,59 @@ vt: eco
 	      cp $(STAMPS)/eco.sha $(RESULTS)/6_pre_vt.eco.sha; }; } && \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(LEVEL_VT) RUN_LOG_NAME_STEM=6_vt && \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
+
+# ---------------------------------------------------------------------------
+# ECO 1
+# ---------------------------------------------------------------------------
+# The RTL and bench of bogra_bme_p4 stay as frozen. Their copies under
+# build/eco1/src take the ECO's patches, and the ECO's design file and
+# synthesis read the copies. The copy is made again at every call.
+ECO_DIR     = eco/eco1
+ECO_SOURCES = build/eco1/src
+ECO_PATCHES = $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/tb.patch)
+
+.PHONY: eco1-sources eco1-synth eco1
+
+eco1-sources:
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/rtl/p4 $(ECO_SOURCES)/tb
+	cp rtl/bme_*.v $(ECO_SOURCES)/rtl/ && cp rtl/p4/bogra_bme_p4.v $(ECO_SOURCES)/rtl/p4/
+	cp tb/bogra_bme_tb.sv $(ECO_SOURCES)/tb/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; done
+
+ifeq ($(LEVEL),bogra_bme_p4_eco1)
+FROZEN_WORK    = build/flow_p4
+FROZEN_RESULTS = $(FROZEN_WORK)/results/asap7/bogra_bme_p4/$(FLOW_VARIANT)
+ECO_INPUTS     = $(sort $(wildcard $(ECO_DIR)/*.tcl $(ECO_DIR)/*.py))
+ECO_SECTIONS   = $(FINAL_SECTIONS)|Engineering change
+
+# The patched RTL, synthesized with the frozen design's settings
+eco1-synth:
+	@$(MAKE) --no-print-directory eco1-sources
+	@$(call stage,eco1_synth,,$(SYNTH_INPUTS),$(SYNTH_SECTIONS),$(RESULTS)/1_synth.odb,$(SYNTH_DONT_USE),\
+	  $(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth synth)
+
+# The ECO on the frozen design's final database: the netlist edit and
+# placement (edit.tcl), routing of the changed nets with every other wire
+# held (route.tcl, in a session of its own), their wiring spliced into the
+# edited DEF (splice.py), and the database read back, checked and filled
+# (finish.tcl). The final report and GDS follow as in the flow. Its stamp
+# follows the frozen repair stage's stamp, so a rebuilt frozen design with
+# other inputs makes it run again.
+ECO_RUN = BME_FROZEN_RESULTS=$(FROZEN_RESULTS) $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run
+
+eco1: eco eco1-synth
+	@mkdir -p $(STAMPS) && cp $(FROZEN_WORK)/stamps/$(FLOW_VARIANT)/eco.sha $(STAMPS)/frozen.sha
+	@$(call stage,eco1,frozen,$(ECO_INPUTS),$(ECO_SECTIONS),$(RESULTS)/6_final.gds,$(FLOW_DONT_USE),\
+	  mkdir -p $(RESULTS) && \
+	  for file in odb sdc; do cp $(FROZEN_RESULTS)/6_final.$$file $(RESULTS)/6_frozen.$$file || exit 1; done && \
+	  cp $(FROZEN_RESULTS)/2_floorplan.odb $(RESULTS)/ && \
+	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/edit.tcl RUN_LOG_NAME_STEM=6_eco1_edit && \
+	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=6_eco1_route && \
+	  python3 $(ECO_DIR)/splice.py $(RESULTS)/6_eco1_edited.def $(RESULTS)/6_eco1_routed.def \
+	    $(RESULTS)/eco1_changed_nets.txt $(RESULTS)/6_eco1_spliced.def && \
+	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/finish.tcl RUN_LOG_NAME_STEM=6_eco1_finish && \
+	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
+endif
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -493,3 +493,44 @@ pin, because it reaches every flop of its domain in the same cycle and also
 gates the ready outputs. In the shift mode every port has 4 ns outside at
 100 MHz. Every input is driven by a BUFx4 (LVT) and every output carries
 5 fF.
+
+7. Revision 2 of ``bogra_bme_p4`` (ECO 1)
+=========================================
+
+Revision 2 of the four-panel level ``bogra_bme_p4`` reports whether the
+sweep of the held result set saturated its accumulator words. Everything
+else in this document applies unchanged: ports, pin places, clocks,
+``STATUS``, ``IRQ_ENABLE``, ``irq`` and the result timing. The levels
+``bogra_bme`` and ``bogra_bme_p4_1g1``, and revision 1 of ``bogra_bme_p4``
+(release 1.1), read version 0x01. The registers that differ are listed
+below.
+
+==========  ==================  ======  =========  ===================================================
+Offset      Name                Access  Side       Contents
+==========  ==================  ======  =========  ===================================================
+0x000       ``ID``              RO      AXI        31:16 0x424D, 15:8 version 0x02, 7:0 ``PANELS``
+0x020       ``RESULT_SWEEP``    RO      core       15:0 ``SWEEP_COUNT`` value of the held set,
+                                                   16 ``SATURATED`` of the held set
+==========  ==================  ======  =========  ===================================================
+
+An accumulation update saturates when the sum of a word's field and its
+increment exceeds the field's maximum (2^36 - 1 for the signal field,
+2^28 - 1 for the interference field), so that the word takes the maximum
+(section 4.4). A sum equal to the maximum does not saturate, and neither
+does an increment of 0 added to a word at its maximum. ``SATURATED`` is 1
+when at least one update of the held set's sweep saturated, in any field
+of any word of any panel.
+
+``SATURATED`` belongs to the held set in the same way as bits 15:0. It is
+loaded with the set (section 4.7) and keeps its value until the next set
+is loaded. A sweep whose set is dropped with ``OVERRUN`` leaves it
+unchanged, and its own saturation is forgotten. An aborted sweep
+(section 4.5) produces no set, and its saturation, including that of
+updates still in the pipeline at the abort, is forgotten too, so the next
+sweep starts clear. ``SATURATED`` reads 0 after a core reset and until the
+first set is loaded. A write of 1 to ``STATUS.DONE`` does not change it.
+
+An update's saturation reaches the block's sweep state at most 4 core
+cycles after the update, which is long before its ranking completes.
+Firmware therefore reads ``RESULT_SWEEP`` with the result window after
+``DONE``, and takes the set as clipped when bit 16 is 1.

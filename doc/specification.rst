@@ -627,3 +627,88 @@ scan and reset hooks of ``bogra_bme_p4``, with these differences:
 - The macros' power for IR analysis is 2.75 mW for each accumulator macro
   and 1.32 mW for the sequence store, the figures at 1.0 GHz scaled with
   the clock, since the macros' power is dynamic.
+
+12. Functional ECO 1 on the four-panel level
+============================================
+
+Revision 2 of ``bogra_bme_p4`` adds the ``SATURATED`` bit of
+``RESULT_SWEEP`` and ``ID`` version 0x02 (interface specification, section
+7). It is made as an engineering change on release 1.1's routed layout, so
+the cell keeps its pins, outline, placement and clock tree, and its views
+keep their names. The frozen design's RTL, testbench and flow scripts stay
+as released, so that make rebuilds its database unchanged. The change is
+kept in eco/eco1: patches of the RTL and the testbench, which make applies
+to a copy, and the scripts that edit the routed database.
+
+12.1 Function
+-------------
+
+Each accumulator store registers a tap beside the store, off the
+accumulator loop. The tap is the carry out of either saturating add of
+stage X, qualified as ``w_valid`` is (``x_valid`` and not ``flush``), so an
+update that an abort discards sets nothing. The register file ORs the four
+taps into a sweep bit and copies it into the held bit when a result set is
+loaded. The registers are listed below. Every one is in ``core_clk`` and
+is reset by the core reset.
+
+===============================  ======================  ============================================
+Register                         Clock                   Next value
+===============================  ======================  ============================================
+``sat_tap``, one per store       The store's gated       ``x_valid`` and not ``flush``, and the carry
+                                 clock                   out of the signal or interference add
+``sat_abort[1:0]``               ``core_clk``            ``ev_aborted``, delayed by one and two cycles
+``sat_sweep``                    ``core_clk``            0 on ``ev_ranked`` or ``sat_abort[1]``,
+                                                         else itself or any tap
+``sat_held``                     ``core_clk``            ``sat_sweep`` when the set is loaded
+===============================  ======================  ============================================
+
+An update in stage X at cycle c sets its store's tap at c + 1 and the sweep
+bit at c + 2. The ranking completes at least 153 cycles after the sweep's
+last element, so every tap of a sweep has reached the sweep bit when its
+set is loaded, whether it is loaded or dropped with ``OVERRUN``, and the
+next sweep's updates cannot start before the bit is cleared. The flush
+reaches the stores one cycle after ``ev_aborted``, so updates in stage X at
+the abort's cycle and the next one are kept and can set the sweep bit two
+cycles after ``ev_aborted``. The clear after an abort therefore waits for
+``sat_abort[1]``, and the next sweep starts clear.
+
+12.2 Layout change
+------------------
+
+The patched RTL is synthesized with the frozen design's settings, and its
+netlist is the reference for the equivalence proof. The routed database is
+edited by hand from that RTL, not by copying fan-in cones, which would copy
+the 64-bit forwarding mux and both adders of every store. The edit is
+listed below.
+
+- Each store's two carry nets are found in the frozen netlist by tracing
+  back from the saturation gates ahead of ``w_data``. The traced net is
+  checked against the carry out of its add by simulating its cone from the
+  store's registers over 512 random patterns. In every store both are the
+  inverted carries, driven ahead of the buffers that fan the saturation
+  out to the field.
+- Beside each store, a NAND of the two carry nets, an AND with the D net
+  of ``w_valid``, the tap flip-flop and a BUFx6f for the hop of 100 to
+  200 um to the register file.
+- At the register file, the four new flip-flops and their gates, fed from
+  the registers' outputs and from the nets ``ev_aborted``, ``ev_ranked``
+  and ``results_load``, each checked by simulation in the same way.
+- Read data bits 16, 8 and 9 are edited at the read data register's input.
+  The register takes the read mux's value when a read starts in the idle
+  state, so bit 16 takes the held bit on a read of word 0x008 that does
+  not fail in a core reset, and word 0x000 clears bit 8 and sets bit 9.
+  The access state machine is recoded by synthesis, so its idle code is
+  taken from the state that the AXI reset forces. The result window's mux
+  is not touched.
+
+New cells are placed at the mean of the pins that they connect to and
+legalized with every other cell locked. Each new flip-flop takes the clock
+leaf and scan enable of the nearest flip-flop of its group (the store's
+gated clock or the register file's core clock) and is stitched into that
+flip-flop's chain just ahead of it.
+
+The changed nets are routed with every other wire held. In a session of
+its own, read from the edited DEF, every other net's wiring becomes
+special wiring, which the routers leave as it is, and only the changed
+nets are routed. Their wiring is then copied into the edited DEF, which
+is read back, checked for antennas and filled.

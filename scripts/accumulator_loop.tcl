@@ -23,8 +23,8 @@ if {[catch {
   }
   read_db $odb_file
   set block [ord::get_db_block]
-  if {[$block getName] ne $level} {
-    error "$odb_file holds [$block getName], not the level $level"
+  if {[$block getName] ne $design} {
+    error "$odb_file holds [$block getName], not the level $level ($design)"
   }
 
   read_corner_libraries SS

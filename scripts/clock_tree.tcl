@@ -117,8 +117,8 @@ if {[catch {
   }
   read_db $odb_file
   set block [ord::get_db_block]
-  if {[$block getName] ne $level} {
-    error "$odb_file holds [$block getName], not the level $level"
+  if {[$block getName] ne $design} {
+    error "$odb_file holds [$block getName], not the level $level ($design)"
   }
 
   define_corners {*}[dict keys $corners]

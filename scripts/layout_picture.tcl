@@ -37,8 +37,8 @@ if {![gui::enabled]} {
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
-if {[$block getName] ne $level} {
-  utl::error FLW 958 "$odb_file holds [$block getName], not the level $level"
+if {[$block getName] ne $design} {
+  utl::error FLW 958 "$odb_file holds [$block getName], not the level $level ($design)"
 }
 
 set die_west  [ord::dbu_to_microns [$die xMin]]
@@ -140,12 +140,37 @@ lassign [center_of [lindex $sequence_store 0]] x y
 add_label -position [list $x [expr {$y + 2.5}]] -anchor center -size 10 -color white "sequence"
 add_label -position [list $x [expr {$y - 2.5}]] -anchor center -size 10 -color white "store"
 
+# ---------------------------------------------------------------------------
+# Marked cells
+# ---------------------------------------------------------------------------
+# BME_MARK names a file of instance names, one to a line (ECO 1's new
+# cells), whose cells are highlighted in red and marked with a cross.
+set marked 0
+if {[info exists ::env(BME_MARK)]} {
+  set file [open $::env(BME_MARK)]
+  while {[gets $file name] >= 0} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 959 "marked cell $name is not in [$block getName]"
+    }
+    gui::highlight_inst $inst 4
+    lassign [center_of $inst] x y
+    add_label -position [list $x $y] -anchor center -size 12 -color red "x"
+    incr marked
+  }
+  close $file
+}
+
 set die_size [format "%.2f x %.2f um" [expr {$die_east - $die_west}] [expr {$die_north - $die_south}]]
 set caption_x [expr {$die_west - $edge_space + 1.0}]
 add_label -position [list $caption_x [expr {$die_north + $caption_space - 1.0}]] -anchor "top left" \
   -size 9 -color white "[$block getName] placement ($die_size), supply grid and routing hidden"
 add_label -position [list $caption_x [expr {$die_north + $caption_space / 2 - 0.5}]] -anchor "top left" \
   -size 9 -color white "Cells and macros coloured by panel, shared logic grey, pins on the edges"
+if {$marked} {
+  add_label -position [list [expr {$caption_x + 75.0}] [expr {$die_north + $caption_space - 1.0}]] -anchor "top left" \
+    -size 9 -color red "$marked new cells marked x"
+}
 
 # ---------------------------------------------------------------------------
 # Save

@@ -17,16 +17,20 @@ case $level in
   bogra_bme)    work_home=build/flow ;;
   bogra_bme_p4) work_home=build/flow_p4 ;;
   bogra_bme_p4_1g1) work_home=build/flow_p4_1g1 ;;
-  *)            fail "BME_LEVEL is bogra_bme, bogra_bme_p4 or bogra_bme_p4_1g1, not '$level'" ;;
+  bogra_bme_p4_eco1) work_home=build/eco1 ;;
+  *)            fail "BME_LEVEL is bogra_bme, bogra_bme_p4, bogra_bme_p4_1g1 or bogra_bme_p4_eco1, not '$level'" ;;
 esac
-netlist=${1:-${BME_NETLIST:-$work_home/results/asap7/$level/base/6_final.v}}
+# ECO 1 is a revision of bogra_bme_p4 and keeps its cell name
+design=$level
+[ "$level" = bogra_bme_p4_eco1 ] && design=bogra_bme_p4
+netlist=${1:-${BME_NETLIST:-$work_home/results/asap7/$design/base/6_final.v}}
 work=${BME_CHECK_DIR:-build/checks}/reset_xsim
 core_cycles=${BME_CORE_RESET_CYCLES:-4}
 axi_cycles=${BME_AXI_RESET_CYCLES:-2}
 check_cycles=32
 
 [[ -r $netlist ]] || fail "$netlist is not readable"
-grep -q -E "^module $level \(" "$netlist" || fail "$netlist holds no module $level"
+grep -q -E "^module $design \(" "$netlist" || fail "$netlist holds no module $design"
 [[ $core_cycles =~ ^[0-9]+$ && $axi_cycles =~ ^[0-9]+$ ]] || fail "reset lengths must be whole cycles"
 mkdir -p "$work" || fail "cannot create $work"
 
@@ -90,7 +94,7 @@ module reset_xsim_tb;
   wire [1:0]   s_axil_rresp;
   wire [7:0]   scan_out;
 
-  $level dut (
+  $design dut (
     .core_clk       (core_clk),
     .axi_clk        (axi_clk),
     .core_rst_n     (core_rst_n),

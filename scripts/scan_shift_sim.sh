@@ -17,9 +17,13 @@ case $level in
   bogra_bme)    work_home=build/flow ;;
   bogra_bme_p4) work_home=build/flow_p4 ;;
   bogra_bme_p4_1g1) work_home=build/flow_p4_1g1 ;;
-  *)            fail "BME_LEVEL is bogra_bme, bogra_bme_p4 or bogra_bme_p4_1g1, not '$level'" ;;
+  bogra_bme_p4_eco1) work_home=build/eco1 ;;
+  *)            fail "BME_LEVEL is bogra_bme, bogra_bme_p4, bogra_bme_p4_1g1 or bogra_bme_p4_eco1, not '$level'" ;;
 esac
-netlist=${1:-${BME_NETLIST:-$work_home/results/asap7/$level/base/6_final.v}}
+# ECO 1 is a revision of bogra_bme_p4 and keeps its cell name
+design=$level
+[ "$level" = bogra_bme_p4_eco1 ] && design=bogra_bme_p4
+netlist=${1:-${BME_NETLIST:-$work_home/results/asap7/$design/base/6_final.v}}
 work=${BME_CHECK_DIR:-build/checks}/scan_shift
 
 [[ -r $netlist ]] || fail "$netlist is not readable"
@@ -31,7 +35,7 @@ mkdir -p "$work" || fail "cannot create $work"
 scripts/cell_models.sh "$work/models" || fail "cell models"
 
 start=$SECONDS
-python3 scripts/scan_shift_tb.py --top "$level" "$netlist" "$work/scan_shift_tb.v" | tee "$work/chains.log"
+python3 scripts/scan_shift_tb.py --top "$design" "$netlist" "$work/scan_shift_tb.v" | tee "$work/chains.log"
 [[ ${PIPESTATUS[0]} -eq 0 ]] || fail "chains do not meet the structure, see $work/chains.log"
 
 # ---------------------------------------------------------------------------

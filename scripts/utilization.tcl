@@ -48,8 +48,8 @@ proc load_block {file} {
   if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
     error "$file holds no block"
   }
-  if {[[$chip getBlock] getName] ne $::level} {
-    error "$file holds [[$chip getBlock] getName], not the level $::level"
+  if {[[$chip getBlock] getName] ne $::design} {
+    error "$file holds [[$chip getBlock] getName], not the level $::level ($::design)"
   }
   return [$chip getBlock]
 }

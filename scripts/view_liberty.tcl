@@ -10,7 +10,7 @@ foreach file $::env(BME_LIBS) {
   read_liberty $file
 }
 read_db $::env(BME_ODB)
-if {[[ord::get_db_block] getName] ne $level} {
+if {[[ord::get_db_block] getName] ne $design} {
   error "$::env(BME_ODB) holds [[ord::get_db_block] getName], not the level $level"
 }
 read_sdc $::env(BME_SDC)
@@ -20,4 +20,4 @@ read_spef $::env(BME_SPEF)
 # chip's source latency does not.
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $::env(BME_LIBERTY)
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(BME_LIBERTY)

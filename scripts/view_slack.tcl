@@ -11,7 +11,7 @@ foreach file $::env(BME_LIBS) {
   read_liberty $file
 }
 read_verilog $::env(BME_NETLIST)
-link_design $level
+link_design $design
 read_sdc $::env(BME_SDC)
 read_spef $::env(BME_SPEF)
 
