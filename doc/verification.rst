@@ -314,3 +314,141 @@ and mutant checks repeat every run.
 
 The holding register's bound is an assertion inside the lane combiner,
 checked in every run.
+
+10. ECO 1
+=========
+
+Revision 2 of ``bogra_bme_p4`` shows ``SATURATED`` in ``RESULT_SWEEP`` bit
+16 and reads ``ID`` version 0x02 (interface specification, section
+Revision 2 of bogra_bme_p4). The frozen bench and case files stay as they
+are. The ECO's bench is the frozen bench with the patch kept in eco/eco1,
+which ``make eco1-sources`` applies to a copy, and the ECO's design file
+runs the frozen design's twelve runs with it on the patched RTL. The
+reference model computes the bit when it is built as revision 2, which
+exists only at four panels. Revision 1 stays the default, so the case
+files are generated as before. The model's self-test covers a clipped and
+a clean sweep, a sweep dropped with ``OVERRUN`` on either side, an abort,
+a core reset and the boundary figures below.
+
+The patch changes the bench as listed below.
+
+====================  ================================================================
+Part                  Change
+====================  ================================================================
+``ID`` checks         Version 0x02.
+Scoreboard            A sweep bit is set by every update whose sum exceeds its field's
+                      maximum, and cleared at each completion, abort and core reset. A
+                      loaded set takes it with bits 15:0, and every read of
+                      ``RESULT_SWEEP`` in every run compares both with the held set.
+Case files            ``RESULT_SWEEP`` bits 15:0 are compared with the file and bit 16
+                      with the scoreboard.
+Stimulus              A lane mask. Lanes outside it carry zero.
+``results`` run       The directed cases below, after the existing ones.
+====================  ================================================================
+
+The boundary sweeps use the matched stimulus, whose NZP elements
+descramble to (2A, 0) and whose ZP elements are (A, A) on every lane. Word
+{1, 0} of every panel takes 32 groups of 32 at A = 32,760 (2,146,435,200
+each) and 9 groups of 2 at A = 21,842 (3,727,815 each), which is exactly
+2^36 - 1. Word {2, 0} takes 254 ZP elements at A = 32,724 (1,045,761 each)
+and 3 at A = 30,982 (937,387 each), exactly 2^28 - 1. Both words then take
+four updates of 0 at A = 2. A variant adds 1 to one field of one panel (a
+group of 2 at A = 10, or one ZP element at A = 32) while the other panels
+add 0. The other cases put every element of a burst on one word as a ZP
+element. A clipped element (I = Q = -32,768 on every lane) adds 2^20, so
+that beat 255 is the first saturating update, and a quiet one (I = Q =
+256) adds 64.
+
+The directed cases are listed below with their length in core cycles.
+Each of them reads ``RESULT_SWEEP`` and compares bit 16 with the value
+given, beside the scoreboard's compare.
+
+===================================  ========  ===================================================
+Case                                 Cycles    Checks
+===================================  ========  ===================================================
+Boundary sweeps, first at exactly    20,904    Bit 16 reads 0 in the first sweep and 1 in each
+the maximum, then each field of                of the eight others. In every sweep, slots 0 and
+each panel over it by 1                        1 of every panel read 2^36 - 1 and 2^28 - 1.
+Clean sweep dropped with a clipped   2,166     Bit 16 reads 1 during the clean sweep, after its
+set held                                       ``OVERRUN`` and after ``DONE`` is acknowledged.
+                                               The next clean set reads 0.
+Clipped sweep dropped with a clean   1,508     Bit 16 reads 0 during the clipped sweep, at
+set held                                       least 145 beats after it saturated, and after
+                                               its ``OVERRUN``. The next clean set reads 0.
+Abort by ``CTRL.ENABLE``             1,878     The clipped sweep is aborted at least 345 beats
+                                               after it saturated. The next clean set reads 0.
+Abort by a descriptor, 21 times      19,656    The descriptor is taken 0 to 20 cycles after
+                                               beat 255. Each next clean set reads 0.
+Core reset                           2,170     A clipped set is held and a clipped sweep is
+                                               past saturation. ``RESULT_SWEEP`` reads 0 after
+                                               the reset, and the next clean set reads 0.
+===================================  ========  ===================================================
+
+Every run passes on the patched RTL. The sign-off runs were made on the
+working tree with the patches in place, in ``build/eco1_tb/signoff_bench``
+(lock, design and bench) and ``build/eco1_tb/signoff_function`` (with
+coverage and mutants), and both pass. Their figures are listed below
+beside those of the frozen design (section 7).
+
+=================================  ==================  ==================  ================
+Figure                             Frozen design       ECO 1               Bar
+=================================  ==================  ==================  ================
+Runs passed                        12 of 12            12 of 12
+Core cycles, all runs              568,234             616,526
+Core cycles, ``results`` run                           61,093
+Simulation time                    4.6 s               3.8 s               40 s
+Sweeps timed at the ports          176 of 176          214 of 214
+Sweeps with ``SATURATED`` set                          13
+Lines reached                      98.8% (726 of 735)  98.8% (744 of 753)  90%
+Branches reached                   97.7% (342 of 350)  97.8% (350 of 358)  90%
+Mutants, all modules               29 of 30, 1 proved  29 of 30, 1 proved  85% (26 of 30)
+Mutants, control logic             20 of 20, 1 proved  20 of 20, 1 proved  70% (14 of 20)
+=================================  ==================  ==================  ================
+
+The 13 saturated sweeps are ``intf_saturation`` (``zp_directed`` run),
+``g48_saturation`` (``arithmetic`` run) and eleven of the directed cases.
+Every line and branch of the patch is reached, and those left unreached
+are the ones of section 5. One drawn mutant lies in the patch. It holds
+the sweep bit at 0 and is caught by the ``zp_directed`` run. The survivor
+is the one of section 7.
+
+To show that the checks can fail, the patched bench was also run on the
+frozen RTL and on copies of the patched RTL, each with one fault, as
+listed below. The faulty copies are not kept.
+
+=====================================  ====================  =========================================
+RTL                                    Runs that fail        First failing check
+=====================================  ====================  =========================================
+Frozen RTL (revision 1)                ``zp_directed``,      ``ID`` reads 0x424D0104. ``RESULT_SWEEP``
+                                       ``arithmetic``,       reads 0x00000001 after ``intf_saturation``
+                                       ``resets``,           where 0x00010001 is expected, and every
+                                       ``results``,          directed case that saturates reads bit
+                                       ``registers``         16 as 0.
+Sweep bit not cleared by an abort      ``results``           The clean set after the abort by
+                                                             ``CTRL.ENABLE`` reads 0x0001001C, and so
+                                                             do those after aborts 10 to 20 cycles
+                                                             after beat 255.
+Sweep bit cleared at the abort,        ``results``           As above.
+before the flush reaches the stores
+Store tap set by a sum equal to the    ``results``           The boundary sweep at exactly the
+maximum                                                      maximum reads 0x0001000E.
+Store tap not qualified by the flush   None
+=====================================  ====================  =========================================
+
+With the abort's clear removed, the aborts up to 9 cycles after beat 255
+still pass. The first saturating update has not reached its store's adder
+by then and is discarded, so the scan covers the abort on both sides of
+that add.
+
+Some parts of ``SATURATED`` are not tested. No random run gave a saturated
+sweep, so there bit 16 was checked at 0 only. The abort scan uses ZP
+updates and aborts by descriptor. Signal updates at an abort and an abort
+by AXI reset are not scanned, and an abort by ``CTRL.ENABLE`` is tried
+once, long after saturation. An acknowledge in the completion cycle of a
+clipped sweep is not directed, because the acknowledge scan of the
+``results`` run uses clean sweeps. The delay from an update to the sweep
+bit, at most 4 core cycles, cannot be seen at the ports, since the bit is
+only read with a loaded set. The qualification of each store's tap by the
+flush is not shown at the ports either, because the copy without it passed
+every run. The gate-level runs on the ECO's netlists belong to its own
+sign-off and were not made here.

@@ -10,6 +10,7 @@ from dataclasses import dataclass, field
 
 PANELS = 3
 PANEL_COUNTS = (3, 4)
+REVISIONS = (1, 2)
 BEAMS = 16
 SUBBANDS = 16
 SLOTS = 4
@@ -44,7 +45,7 @@ ADDR_RESULT_SWEEP = 0x020
 ADDR_RESULTS = 0x100
 ADDR_SEQUENCE = 0x400
 
-ID_VALUE = (0x424D << 16) | (0x01 << 8)
+ID_VALUE = 0x424D << 16
 
 CTRL_FIELDS = 0x00000001
 IRQ_ENABLE_FIELDS = 0x0000003F
@@ -61,6 +62,7 @@ STATUS_FLAGS = 0x3F
 CLEARING = 1 << 8
 SWEEP_OPEN = 1 << 9
 RANKING = 1 << 10
+SATURATED = 1 << 16
 
 NEITHER = 0
 NZP = 1
@@ -315,15 +317,18 @@ class AccumulatorStore:
     def clear(self):
         self.signal = [0] * (BEAMS * SUBBANDS)
         self.interference = [0] * (BEAMS * SUBBANDS)
+        self.saturated = False
 
     def add_signal(self, address, increment):
         if self.signal[address] + increment > SIGNAL_FIELD_MAX:
             self.statistics.signal_saturations += 1
+            self.saturated = True
         self.signal[address] = saturating_add(self.signal[address], increment, SIGNAL_FIELD_MAX)
 
     def add_interference(self, address, increment):
         if self.interference[address] + increment > INTERFERENCE_FIELD_MAX:
             self.statistics.interference_saturations += 1
+            self.saturated = True
         self.interference[address] = saturating_add(self.interference[address], increment,
                                                     INTERFERENCE_FIELD_MAX)
 
@@ -364,12 +369,18 @@ class BmeModel:
     Time is not modelled. The clear pass and the pipeline drain are complete
     before the next call, and a ranking pass runs at finish_ranking(), so that
     a status write can be placed in the cycle in which a sweep finishes.
+
+    Revision 2 exists only at four panels. It reads ID version 0x02 and
+    shows SATURATED in RESULT_SWEEP bit 16. Revision 1 keeps the bit hidden.
     """
 
-    def __init__(self, panels=PANELS):
+    def __init__(self, panels=PANELS, revision=1):
         if panels not in PANEL_COUNTS:
             raise ValueError(f"PANELS must be one of {PANEL_COUNTS}, not {panels}")
+        if revision not in REVISIONS or (revision > 1 and panels != 4):
+            raise ValueError(f"no revision {revision} at {panels} panels")
         self.panels = panels
+        self.revision = revision
         self.sequence_store = [0] * SEQUENCE_ENTRIES
         self.statistics = Statistics()
         self.stores = [AccumulatorStore(self.statistics) for _ in range(panels)]
@@ -387,6 +398,7 @@ class BmeModel:
         self.drop_count = 0
         self.sweep_count = 0
         self.result_sweep = 0
+        self.result_saturated = False
         self.results = [[Slot()] * SLOTS for _ in range(self.panels)]
         self.sweep_open = False
         self.ranking_pending = False
@@ -430,7 +442,7 @@ class BmeModel:
         address &= 0xFFC
 
         if address == ADDR_ID:
-            return ID_VALUE | self.panels
+            return ID_VALUE | (self.revision << 8) | self.panels
         if address == ADDR_CTRL:
             return self.enable
         if address == ADDR_STATUS:
@@ -446,6 +458,8 @@ class BmeModel:
         if address == ADDR_DROP_COUNT:
             return self.drop_count
         if address == ADDR_RESULT_SWEEP:
+            if self.revision > 1 and self.result_saturated:
+                return self.result_sweep | SATURATED
             return self.result_sweep
         if ADDR_RESULTS <= address < ADDR_RESULTS + 0x40 * self.panels:
             offset = address - ADDR_RESULTS
@@ -582,6 +596,7 @@ class BmeModel:
         for store in self.stores:
             beam_sums = {beam: store.beam_sums(beam) for beam in range(BEAMS)}
             ranked.append(rank_beams(beam_sums, self.visited))
+        saturated = any(store.saturated for store in self.stores)
         self._clear_stores()
         self.ranking_pending = False
         self.visited = set()
@@ -592,6 +607,7 @@ class BmeModel:
         else:
             self.results = ranked
             self.result_sweep = self.sweep_count
+            self.result_saturated = saturated
             self.status |= DONE
 
     def run_sweep(self, bursts, status_write=0):

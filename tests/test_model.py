@@ -229,6 +229,164 @@ def test_panel_lanes(panels):
 
 
 # ---------------------------------------------------------------------------
+# SATURATED in revision 2
+# ---------------------------------------------------------------------------
+
+SIGNAL_COMB = bme.CombConfig(nzp_mask=0xFFF)
+ZP_COMB = bme.CombConfig(zp_mask=0xFFF)
+CLIPPED = bme.pack_lane(-32768, -32768)
+QUIET = bme.pack_lane(256, 256)
+
+
+def single_sweep(model, beam, beats, word, status_write=0):
+    descriptor = bme.Descriptor(seq_index=0, beam=beam, length=beats, first=True, last=True)
+    model.run_sweep([constant_burst(descriptor, word, model.panels)], status_write=status_write)
+    return model.read_register(bme.ADDR_RESULT_SWEEP)
+
+
+def matched_burst(model, descriptor, amplitude, lanes):
+    # An NZP element carries (a + jb) A, which descrambles to (2A, 0), and the others (A, A)
+    comb = bme.CombConfig.from_register(model.comb)
+    gold = bme.GoldGenerator(model.sequence_store[descriptor.seq_index])
+    beats = []
+    for k in range(descriptor.burst_length):
+        if comb.classify(k) == bme.NZP:
+            a, b = gold.next_signs()
+            word = bme.pack_lane(a * amplitude, b * amplitude)
+        else:
+            word = bme.pack_lane(amplitude, amplitude)
+        beats.append(([word if lane in lanes else 0 for lane in range(2 * model.panels)],
+                      k == descriptor.burst_length - 1))
+    return beats
+
+
+def boundary_sweep(model, signal_panel=None, interference_panel=None):
+    every_lane = range(2 * model.panels)
+    signal_bursts = [(32, 32760, every_lane, 1024), (2, 21842, every_lane, 18), (2, 2, every_lane, 8)]
+    if signal_panel is not None:
+        signal_bursts.append((2, 10, (2 * signal_panel, 2 * signal_panel + 1), 2))
+    interference_bursts = [(2, 32724, every_lane, 254), (2, 30982, every_lane, 3), (2, 2, every_lane, 8)]
+    if interference_panel is not None:
+        interference_bursts.append((2, 32, (2 * interference_panel, 2 * interference_panel + 1), 1))
+
+    plan = [(SIGNAL_COMB, 1, burst) for burst in signal_bursts]
+    plan += [(ZP_COMB, 2, burst) for burst in interference_bursts]
+    for index, (comb, beam, (group_size, amplitude, lanes, length)) in enumerate(plan):
+        model.configure(comb, bme.GroupConfig(group_size, 4095))
+        descriptor = bme.Descriptor(seq_index=beam, beam=beam, length=length,
+                                    first=index == 0, last=index == len(plan) - 1)
+        assert model.offer_descriptor(descriptor)
+        for lanes_words, last in matched_burst(model, descriptor, amplitude, lanes):
+            model.beat(lanes_words, last)
+    model.finish_ranking()
+    return model.read_register(bme.ADDR_RESULT_SWEEP) >> 16
+
+
+def test_saturated_held_set():
+    model = configured_model(ZP_COMB, bme.GroupConfig(2, 4095), panels=4)
+    assert model.read_register(bme.ADDR_ID) == 0x424D0104
+    model = bme.BmeModel(4, revision=2)
+    model.configure(ZP_COMB, bme.GroupConfig(2, 4095))
+    model.write_register(bme.ADDR_CTRL, 1)
+    assert model.read_register(bme.ADDR_ID) == 0x424D0204
+    for panels, revision in ((3, 2), (4, 3)):
+        try:
+            bme.BmeModel(panels, revision=revision)
+        except ValueError:
+            continue
+        raise AssertionError(f"a model of revision {revision} at {panels} panels was built")
+
+    # 255 updates of 2^20 stay under 2^28 - 1, and the 256th exceeds it
+    assert single_sweep(model, 3, 255, CLIPPED) == 1
+    model.write_register(bme.ADDR_STATUS, bme.DONE)
+    assert single_sweep(model, 3, 256, CLIPPED) == bme.SATURATED | 2
+
+    # a clean sweep dropped while the clipped set is held
+    assert single_sweep(model, 4, 40, QUIET) == bme.SATURATED | 2
+    assert model.status == bme.DONE | bme.OVERRUN
+    model.write_register(bme.ADDR_STATUS, bme.DONE | bme.OVERRUN)
+    assert model.read_register(bme.ADDR_RESULT_SWEEP) == bme.SATURATED | 2
+    assert single_sweep(model, 5, 40, QUIET) == 4
+
+    # a clipped sweep dropped while a clean set is held
+    assert single_sweep(model, 6, 300, CLIPPED) == 4
+    assert model.status == bme.DONE | bme.OVERRUN
+    model.write_register(bme.ADDR_STATUS, bme.DONE | bme.OVERRUN)
+    assert single_sweep(model, 7, 40, QUIET) == 6
+
+    # an acknowledge in the completion cycle loads the clipped set
+    assert single_sweep(model, 8, 300, CLIPPED, status_write=bme.DONE) == bme.SATURATED | 7
+    model.write_register(bme.ADDR_STATUS, bme.DONE)
+
+    # an aborted clipped sweep is forgotten and not counted
+    clipped_before = model.statistics.interference_saturations
+    assert model.offer_descriptor(bme.Descriptor(0, 9, 300, first=True))
+    for k in range(300):
+        model.beat([CLIPPED] * 8, last=k == 299)
+    assert model.statistics.interference_saturations == clipped_before + 4 * 45
+    assert model.offer_descriptor(bme.Descriptor(0, 10, 1, first=True))
+    assert model.status & bme.ABORTED
+    assert single_sweep(model, 11, 40, QUIET) == 8
+
+    # a core reset empties the held set and forgets the sweep in progress
+    model.write_register(bme.ADDR_STATUS, bme.STATUS_FLAGS)
+    assert single_sweep(model, 12, 300, CLIPPED) == bme.SATURATED | 9
+    assert model.offer_descriptor(bme.Descriptor(0, 13, 300, first=True))
+    for k in range(280):
+        model.beat([CLIPPED] * 8)
+    model.core_reset()
+    assert model.read_register(bme.ADDR_RESULT_SWEEP) == 0
+    assert single_sweep(model, 14, 40, QUIET) == 1
+
+    # revision 1 keeps the bit hidden
+    model = configured_model(ZP_COMB, bme.GroupConfig(2, 4095), panels=4)
+    assert single_sweep(model, 3, 256, CLIPPED) == 1
+    assert model.result_saturated
+
+
+def test_saturated_boundary():
+    entries = {beam: bme.gold_state(0x1234 + beam) for beam in (1, 2)}
+
+    # signal: 32 groups of 2,146,435,200 and 9 of 3,727,815 make 2^36 - 1
+    assert (2 * 32760 * 32 + 8) >> 4 == 131040 and 131040 ** 2 >> 3 == 2_146_435_200
+    assert (2 * 21842 * 2 + 8) >> 4 == 5461 and 5461 ** 2 >> 3 == 3_727_815
+    assert 32 * 2_146_435_200 + 9 * 3_727_815 == bme.SIGNAL_FIELD_MAX
+
+    # interference: 254 updates of 1,045,761 and 3 of 937,387 make 2^28 - 1
+    assert 32724 ** 2 >> 10 == 1_045_761 and 30982 ** 2 >> 10 == 937_387
+    assert 254 * 1_045_761 + 3 * 937_387 == bme.INTERFERENCE_FIELD_MAX
+
+    # amplitude 2 adds 0 to either field, amplitude 10 (signal) or 32 (ZP) adds 1
+    assert (((2 * 2 * 2 + 8) >> 4) ** 2 * 2) >> 4 == 0 and (4 * 2 * 2) >> 12 == 0
+    assert (((2 * 10 * 2 + 8) >> 4) ** 2 * 2) >> 4 == 1 and (4 * 32 * 32) >> 12 == 1
+
+    def fresh_model():
+        model = bme.BmeModel(4, revision=2)
+        for index, value in entries.items():
+            model.write_sequence_entry(index, value)
+        model.write_register(bme.ADDR_CTRL, 1)
+        return model
+
+    model = fresh_model()
+    assert boundary_sweep(model) == 0
+    assert model.statistics.signal_saturations == model.statistics.interference_saturations == 0
+    for panel in range(4):
+        slots = model.results[panel]
+        assert slots[0] == bme.Slot(True, 1, bme.SIGNAL_FIELD_MAX, 0), slots
+        assert slots[1] == bme.Slot(True, 2, 0, bme.INTERFERENCE_FIELD_MAX), slots
+
+    for panel in range(4):
+        for field in ("signal", "interference"):
+            model = fresh_model()
+            if field == "signal":
+                assert boundary_sweep(model, signal_panel=panel) == 1
+            else:
+                assert boundary_sweep(model, interference_panel=panel) == 1
+            assert model.statistics.signal_saturations + model.statistics.interference_saturations == 1
+            assert model.results[panel][0].signal == bme.SIGNAL_FIELD_MAX
+
+
+# ---------------------------------------------------------------------------
 # Script entry
 # ---------------------------------------------------------------------------
 
