@@ -670,7 +670,15 @@ next sweep's updates cannot start before the bit is cleared. The flush
 reaches the stores one cycle after ``ev_aborted``, so updates in stage X at
 the abort's cycle and the next one are kept and can set the sweep bit two
 cycles after ``ev_aborted``. The clear after an abort therefore waits for
-``sat_abort[1]``, and the next sweep starts clear.
+``sat_abort[1]``, and the next sweep starts clear. That clear also covers
+the update that the flush discards, so the tap's qualification by the
+flush cannot be seen at the ports, and is kept so that the tap follows
+``w_valid`` exactly.
+
+The tap is on the store's gated clock. The gate stays open in the cycle
+after any update in stage X, because ``busy`` includes ``x_valid``, so the
+tap is high for exactly one cycle for each update that saturates and
+never holds a stale 1 while the gate is closed.
 
 12.2 Layout change
 ------------------

@@ -153,7 +153,7 @@ if {[info exists ::env(BME_MARK)]} {
     if {$inst eq "NULL"} {
       utl::error FLW 959 "marked cell $name is not in [$block getName]"
     }
-    gui::highlight_inst $inst 4
+    gui::highlight_inst [$inst getName] 4
     lassign [center_of $inst] x y
     add_label -position [list $x $y] -anchor center -size 12 -color red "x"
     incr marked
@@ -168,8 +168,10 @@ add_label -position [list $caption_x [expr {$die_north + $caption_space - 1.0}]]
 add_label -position [list $caption_x [expr {$die_north + $caption_space / 2 - 0.5}]] -anchor "top left" \
   -size 9 -color white "Cells and macros coloured by panel, shared logic grey, pins on the edges"
 if {$marked} {
-  add_label -position [list [expr {$caption_x + 75.0}] [expr {$die_north + $caption_space - 1.0}]] -anchor "top left" \
-    -size 9 -color red "$marked new cells marked x"
+  add_label -position [list [expr {$die_east + 1.5}] [expr {$die_south + 12.0}]] -anchor "left center" \
+    -size 10 -color red "$marked new"
+  add_label -position [list [expr {$die_east + 1.5}] [expr {$die_south + 7.0}]] -anchor "left center" \
+    -size 10 -color red "cells (x)"
 }
 
 # ---------------------------------------------------------------------------

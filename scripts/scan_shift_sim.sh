@@ -35,7 +35,12 @@ mkdir -p "$work" || fail "cannot create $work"
 scripts/cell_models.sh "$work/models" || fail "cell models"
 
 start=$SECONDS
-python3 scripts/scan_shift_tb.py --top "$design" "$netlist" "$work/scan_shift_tb.v" | tee "$work/chains.log"
+# ECO 1 stitches each of its eight new flops into the chain of the nearest
+# flop, so its chains may differ by up to nine, where the flow's chains
+# differ by one.
+spread=1
+[ "$level" = bogra_bme_p4_eco1 ] && spread=9
+python3 scripts/scan_shift_tb.py --top "$design" --spread $spread "$netlist" "$work/scan_shift_tb.v" | tee "$work/chains.log"
 [[ ${PIPESTATUS[0]} -eq 0 ]] || fail "chains do not meet the structure, see $work/chains.log"
 
 # ---------------------------------------------------------------------------

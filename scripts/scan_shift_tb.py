@@ -353,6 +353,7 @@ def main():
     parser.add_argument("--top", help="module name that the netlist must hold")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--seed", type=int, default=0x5EED1)
+    parser.add_argument("--spread", type=int, default=1, help="largest difference of chain lengths, in flops")
     options = parser.parse_args()
 
     try:
@@ -391,8 +392,8 @@ def main():
         print(f"scan flops {len(scan_flops)}, chained {len(chained)}, lengths {min(lengths)} to {max(lengths)}")
         if len(chained) != len(scan_flops):
             raise NetlistError(f"{len(scan_flops) - len(chained)} scan flops are on no chain")
-        if max(lengths) - min(lengths) > 1:
-            raise NetlistError(f"chains differ by {max(lengths) - min(lengths)} flops, more than one")
+        if max(lengths) - min(lengths) > options.spread:
+            raise NetlistError(f"chains differ by {max(lengths) - min(lengths)} flops, more than {options.spread}")
     except (NetlistError, OSError) as error:
         print(f"scan_shift_tb: {error}")
         return 1

@@ -25,4 +25,11 @@ export BME_ECO_M2_WEIGHT      = 3
 # Held M2 wires over a new cell can leave its pins without access. With
 # BME_ECO_STRIP_BLOCKED = 1 their nets are routed again with the changed
 # nets, and every other wire is still held.
-export BME_ECO_STRIP_BLOCKED  = 0
+export BME_ECO_STRIP_BLOCKED  = 1
+
+# The changed nets are routed with every other net held. The first round
+# stops after BME_ECO_ROUTE_ITER_FIRST iterations of the detailed router,
+# by which it came down to 3 violations in development, all beside one
+# carry net. The held nets in what is left are then routed as well, in a
+# second round of up to 64 iterations.
+export BME_ECO_ROUTE_ITER_FIRST = 8

@@ -599,6 +599,12 @@ dict for {master count} $counts {
 puts $log "cells added: [llength $new_cells], nets changed: [dict size $changed_nets]"
 close $log
 
+set list [open $out/eco1_new_cells.txt w]
+foreach cell $new_cells {
+  puts $list [$cell getName]
+}
+close $list
+
 set list [open $out/eco1_changed_nets.txt w]
 dict for {name net} $changed_nets {
   set wire [$net getWire]

@@ -23,6 +23,43 @@ while {[gets $list name] >= 0} {
 }
 close $list
 
+# In the second round, the held nets that the first round's detailed
+# router reported in a violation lose their wires and are routed too.
+set round $::env(BME_ECO_ROUND)
+set extra 0
+if {$round == 2} {
+  set list [open $out/eco1_route_extra.txt]
+  while {[gets $list name] >= 0} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 9421 "ECO 1 routing: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set changed $name 1
+    incr extra
+  }
+  close $list
+}
+utl::report "ECO 1 routing, round $round: [dict size $changed] nets to route, $extra of them held in round 1"
+
+# ---------------------------------------------------------------------------
+# Global routing of every net
+# ---------------------------------------------------------------------------
+# The global router counts no special wiring as demand, so with the other
+# nets held it sent the long new nets through the full M2 and M3 tracks
+# beside the stores, where the detailed router could not pass the held
+# wires (81 violations left). Every net is therefore routed globally
+# first, with the frozen design's layers and adjustment (platform
+# fastroute.tcl), and the changed nets keep guides that share the tracks
+# with the others.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_thread_count $::env(NUM_CORES)
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt -verbose
+
 # ---------------------------------------------------------------------------
 # Held nets as special wiring
 # ---------------------------------------------------------------------------
@@ -65,16 +102,11 @@ foreach net [$block getNets] {
 utl::report "ECO 1 routing: $held nets held as special wiring ($shapes shapes), [dict size $changed] nets to route"
 
 # ---------------------------------------------------------------------------
-# Routing of the changed nets
+# Detailed routing of the changed nets
 # ---------------------------------------------------------------------------
-# The frozen design's layers and adjustment (platform fastroute.tcl)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_thread_count $::env(NUM_CORES)
-
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1
+set drc_report $::env(REPORTS_DIR)/eco1_route_drc_$round.rpt
+set iterations [expr {$round == 1 ? $::env(BME_ECO_ROUTE_ITER_FIRST) : 64}]
+detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 
 set routed 0
 foreach net [$block getNets] {
@@ -82,5 +114,29 @@ foreach net [$block getNets] {
     incr routed
   }
 }
-utl::report "ECO 1 routing: $routed nets routed"
 write_def $out/6_eco1_routed.def
+
+# Nets in the router's remaining violations, for the next round
+set report [open $drc_report]
+set violations 0
+set conflicts [dict create]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    if {$name ni {VDD VSS} && ![dict exists $changed $name]} {
+      dict set conflicts $name 1
+    }
+  }
+}
+close $report
+set list [open $out/eco1_route_conflicts.txt w]
+foreach name [dict keys $conflicts] {
+  puts $list $name
+}
+close $list
+utl::report "ECO 1 routing, round $round: $routed nets routed, $violations violations, [dict size $conflicts] held nets in them"
+if {$round == 2 && $violations > 0} {
+  utl::error FLW 9422 "ECO 1 routing: $violations violations remain after the second round"
+}
