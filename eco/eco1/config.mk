@@ -33,3 +33,7 @@ export BME_ECO_STRIP_BLOCKED  = 1
 # carry net. The held nets in what is left are then routed as well, in a
 # second round of up to 64 iterations.
 export BME_ECO_ROUTE_ITER_FIRST = 8
+
+# The routers' results follow their thread count, so the ECO's routing
+# runs at a fixed count, whatever the flow's NUM_CORES.
+export BME_ECO_THREADS        = 6

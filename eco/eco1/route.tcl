@@ -57,7 +57,7 @@ utl::report "ECO 1 routing, round $round: [dict size $changed] nets to route, $e
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_thread_count $::env(NUM_CORES)
+set_thread_count $::env(BME_ECO_THREADS)
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt -verbose
 
 # ---------------------------------------------------------------------------
