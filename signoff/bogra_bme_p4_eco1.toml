@@ -31,15 +31,16 @@ gds   = "$results/$final.gds"
 
 # ECO 1 starts from release 1.1's final database (run d3, rebuilt by make)
 # and keeps its ports, pins, outline, placement and clock tree. The fill
-# is taken out to free sites for the new cells and put back after routing,
-# so every filler cell is new. The eight new flops are sinks of the tree's
-# existing leaf nets (the stores' gated clocks and the register file's
-# core clock), and no gate of the frozen design is removed.
+# is taken out to free sites for the new cells and put back after
+# routing; the placement check does not count fill, so it needs no entry.
+# The eight new flops are sinks of the tree's existing leaf nets (the
+# stores' gated clocks and the register file's core clock), and no gate of
+# the frozen design is removed.
 [frozen]
 start  = "$frozen/6_final.odb"
 keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["FILLER*", "*sat_tap*", "*sat_abort*", "*sat_sweep*", "*sat_held*"]
-reason = "fill is replaced around the new cells; the new flops join the clock tree's leaves"
+except = ["*sat_tap*", "*sat_abort*", "*sat_sweep*", "*sat_held*"]
+reason = "the new flops of the saturation bit join the clock tree's existing leaf nets"
 
 # ECO goals: the edit adds 48 cells (8 flops, 36 gates, 4 buffers for the
 # hops from the stores to the register file) and changes 110 nets, so the
