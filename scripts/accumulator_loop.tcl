@@ -89,6 +89,31 @@ if {[catch {
   if {$failing} {
     error "$failing loop endpoints have negative slack"
   }
+
+  # ECO 1's taps load one carry net of each add. BME_CARRY_NETS names
+  # the edit-point list that gives them.
+  if {[info exists ::env(BME_CARRY_NETS)]} {
+    puts ""
+    puts "carry nets with the saturation taps, at SS:"
+    set file [open $::env(BME_CARRY_NETS)]
+    set carries 0
+    while {[gets $file line] >= 0} {
+      if {[lindex $line 0] ne "carry"} {
+        continue
+      }
+      set name [string map {\[ \\[ \] \\]} [lindex $line 4]]
+      set net [get_nets -quiet $name]
+      if {![llength $net]} {
+        error "carry net [lindex $line 4] not found"
+      }
+      report_net -digits 1 [get_full_name $net]
+      incr carries
+    }
+    close $file
+    if {$carries != 2 * $panels} {
+      error "$carries carry nets listed for $panels panels"
+    }
+  }
 } message]} {
   puts "accumulator_loop: FAIL ($message)"
   exit 1

@@ -42,16 +42,18 @@ keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["*sat_tap*", "*sat_abort*", "*sat_sweep*", "*sat_held*"]
 reason = "the new flops of the saturation bit join the clock tree's existing leaf nets"
 
-# ECO goals: the edit adds 48 cells (8 flops, 36 gates, 4 buffers for the
-# hops from the stores to the register file) and changes 110 nets, so the
-# bounds leave a fifth for buffers or antenna fixes that routing may need.
+# ECO goals: the edit adds 56 cells (8 flops, 44 gates, 4 buffers for the
+# hops from the stores to the register file) and changes 120 nets; about
+# 25 held nets under the new cells and the held nets in the first routing
+# round's violations are routed with them (about 150 in development). The
+# bounds leave about a fifth for what a rebuild's routing may add.
 [[goal]]
 figure = "cells_added"
-max    = 60
+max    = 65
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 135
+max    = 180
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -137,7 +137,6 @@ while {[gets $points line] >= 0} {
     carry     { dict set carries [lindex $line 1],[lindex $line 2] [list [lindex $line 3] [lindex $line 4]] }
     qualifier { dict set qualifiers [lindex $line 1] [lindex $line 2] }
     net       { dict set named [lindex $line 1] [lindex $line 2] }
-    idle_code { set idle_code [lrange $line 1 2] }
   }
 }
 close $points
@@ -268,16 +267,23 @@ set address5  [gate INVx1_ASAP7_75t_L eco1_addr5 A $address_n(5)]
 set word_id   [gate AND3x1_ASAP7_75t_L eco1_word_id A $zero_low B $zero_high C $address_n(5)]
 set word_rs   [gate AND3x1_ASAP7_75t_L eco1_word_result_sweep A $zero_low B $zero_high C $address5]
 
-foreach bit {0 1} {
-  set state_n [qn "u_regfile/state\\\[$bit\\\]\$*"]
-  if {[lindex $idle_code $bit]} {
-    set idle($bit) [gate INVx1_ASAP7_75t_L eco1_idle$bit A $state_n]
-  } else {
-    set idle($bit) $state_n
-  }
-}
-set free     [gate AND4x1_ASAP7_75t_L eco1_access_free A $idle(0) B $idle(1) \
-  C [qn "u_regfile/s_axil_bvalid\$*"] D [qn "u_regfile/s_axil_rvalid\$*"]]
+# Synthesis recoded the access state machine one-hot (state[0] IDLE,
+# state[1] STORE_DONE, state[2] STORE_FREE), and the read path decodes
+# each state from its own bit. The start is formed as that path forms it
+# (checked by trace_nets.py): state[0] set, unless state[1] is set with a
+# store completion or a core reset pending, or state[2] with a core reset.
+set state0   [gate INVx1_ASAP7_75t_L eco1_state0 A [qn "u_regfile/state\\\[0\\\]\$*"]]
+set state1   [gate INVx1_ASAP7_75t_L eco1_state1 A [qn "u_regfile/state\\\[1\\\]\$*"]]
+set state2   [gate INVx1_ASAP7_75t_L eco1_state2 A [qn "u_regfile/state\\\[2\\\]\$*"]]
+set toggled  [gate XOR2x1_ASAP7_75t_L eco1_done_pending A [qn "u_regfile/done_toggle\$*"] \
+  B [qn "u_regfile/done_seen\$*"]]
+set core_reset_n [gate INVx1_ASAP7_75t_L eco1_core_reset A $core_reset]
+set pending  [gate OR2x2_ASAP7_75t_L eco1_store_pending A $toggled B $core_reset_n]
+set no_done  [gate NAND2x1_ASAP7_75t_L eco1_no_done A $state1 B $pending]
+set no_free  [gate NAND2x1_ASAP7_75t_L eco1_no_free A $state2 B $core_reset_n]
+set idle     [gate AND3x1_ASAP7_75t_L eco1_idle A $state0 B $no_done C $no_free]
+set free     [gate AND3x1_ASAP7_75t_L eco1_access_free A $idle \
+  B [qn "u_regfile/s_axil_bvalid\$*"] C [qn "u_regfile/s_axil_rvalid\$*"]]
 set no_write [gate OR2x2_ASAP7_75t_L eco1_no_write A [qn "u_regfile/aw_held\$*"] B [qn "u_regfile/w_held\$*"]]
 set read_held [gate INVx1_ASAP7_75t_L eco1_read_held A [qn "u_regfile/ar_held\$*"]]
 set start    [gate AND4x1_ASAP7_75t_L eco1_read_start A $free B $no_write C $read_held D $axi_reset]

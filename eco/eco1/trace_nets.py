@@ -374,7 +374,7 @@ def register_file(netlist, rng, log):
     # The access state machine may be recoded by synthesis. Its idle code is
     # the state that the AXI reset forces.
     code = []
-    for bit in (0, 1):
+    for bit in (0, 1, 2):
         flop = find_flop(netlist, "u_regfile/", "state", bit)
         d_net = unescape(netlist.instances[flop][1]["D"])
         trial = {source: rng.getrandbits(PATTERNS) for source in netlist.sources(d_net)}
@@ -385,8 +385,91 @@ def register_file(netlist, rng, log):
         if value not in (0, mask):
             raise SystemExit("trace_nets: state[%d] is not constant under the AXI reset" % bit)
         code.append(1 if value else 0)
-    log.append("register file: the AXI reset forces state[1:0] = %d%d, the idle code" % (code[1], code[0]))
-    lines.append("idle_code %d %d" % (code[0], code[1]))
+    log.append("register file: the AXI reset forces state[2:0] = %d%d%d, the idle code" % (code[2], code[1], code[0]))
+    if code != [1, 0, 0]:
+        raise SystemExit("trace_nets: the AXI reset forces state[2:0] = %d%d%d, not IDLE = 001" % (code[2], code[1], code[0]))
+
+    # Synthesis recoded the access state machine one-hot (state[0] IDLE,
+    # state[1] STORE_DONE, state[2] STORE_FREE), and the read path decodes
+    # each state from its own bit. The edit reads the state as that path
+    # does: a read starts when state[0] is set, unless state[1] is set with
+    # a store completion or a core reset pending, or state[2] with a core
+    # reset. The form is checked against read data bits 0 and 8 over random
+    # register values with the channel registers drawn mostly towards a
+    # read: bit 0 takes RESULT_SWEEP bit 0 exactly when a read of word
+    # 0x008 starts, and bit 8 is 1 exactly when a read of ID starts.
+    def register_qn(name, bit=None):
+        flop = find_flop(netlist, "u_regfile/", name, bit)
+        if flop is None:
+            raise SystemExit("trace_nets: no register u_regfile/%s" % name)
+        return unescape(netlist.instances[flop][1]["QN"])
+
+    mismatches = 0
+    loads = 0
+    for trial_index in range(16):
+        data_bit, address = (0, 0x008) if trial_index % 2 == 0 else (8, 0x000)
+        d_net = unescape(netlist.instances[find_flop(netlist, "u_regfile/", "s_axil_rdata", data_bit)][1]["D"])
+        sources = netlist.sources(d_net)
+        trial = {source: rng.getrandbits(PATTERNS) for source in sources}
+        toward = rng.getrandbits(PATTERNS)
+        for bit in range(2, 12):
+            qn = register_qn("read_addr", bit)
+            if qn in trial:
+                want = 0 if (address >> (bit - 2)) & 1 else mask
+                trial[qn] = (trial[qn] & ~toward | want & toward) & mask
+        for name in ("s_axil_bvalid", "s_axil_rvalid", "aw_held", "read_reset_seen"):
+            qn = register_qn(name)
+            if qn in trial:
+                trial[qn] |= rng.getrandbits(PATTERNS)
+        qn = register_qn("ar_held")
+        if qn in trial:
+            trial[qn] &= rng.getrandbits(PATTERNS)
+        for port in ("axi_rst_n", "core_rst_n"):
+            if port in trial:
+                trial[port] |= rng.getrandbits(PATTERNS)
+
+        def state(name, bit=None):
+            qn = register_qn(name, bit)
+            return ~trial[qn] & mask if qn in trial else 0
+
+        # Bit 0 follows RESULT_SWEEP bit 0; bit 8, with its own value and
+        # its store data at 0, is ID bit 8.
+        if data_bit == 0:
+            sweep = register_qn("result_sweep", 0)
+            low = dict(trial)
+            low[sweep] = mask
+            high = dict(trial)
+            high[sweep] = 0
+            native = netlist.evaluate(d_net, high, mask) & ~netlist.evaluate(d_net, low, mask) & mask
+        else:
+            for qn in (register_qn("s_axil_rdata", 8), register_qn("fw_rdata_half", 8)):
+                if qn in trial:
+                    trial[qn] = mask
+            native = netlist.evaluate(d_net, trial, mask)
+
+        core = trial.get("core_rst_n", mask)
+        axi = trial.get("axi_rst_n", mask)
+        word = mask
+        for bit in range(2, 12):
+            value = state("read_addr", bit)
+            word &= value if (address >> (bit - 2)) & 1 else ~value & mask
+        pending = (state("done_toggle") ^ state("done_seen")) | ~core & mask
+        start = state("state", 0) & ~(state("state", 1) & pending) & ~(state("state", 2) & ~core) & mask
+        start &= ~state("s_axil_bvalid") & ~state("s_axil_rvalid") & ~(state("aw_held") & state("w_held"))
+        start &= state("ar_held") & axi & mask
+        formed = start & word & mask
+        if data_bit == 0:
+            formed &= ~state("read_reset_seen") & core & mask
+        else:
+            # Other words' bit 8 is compared only at word 0x000
+            native &= word
+        mismatches += bin(formed ^ native).count("1")
+        loads += bin(native).count("1")
+    if mismatches or not loads:
+        raise SystemExit("trace_nets: the read start's form differs from the read path in %d of %d patterns (%d reads)" %
+                         (mismatches, 16 * PATTERNS, loads))
+    log.append("register file: read start formed from state[2:0], done_toggle, done_seen and core_rst_n "
+               "equals the read path's over %d patterns (%d reads of words 0x000 and 0x008)" % (16 * PATTERNS, loads))
     return lines
 
 
