@@ -176,3 +176,50 @@ T4     Accumulator loop, reset into the        low       None for the loop; the 
                                                            stages                                      to the register file's read data
                                                                                                        +35.9 ps
 =====  ======================================  ========  ==========================================  ==================================
+
+5. Functional ECO 1
+===================
+
+The plan of ECO 1 (specification section 12, the saturation indication
+made on the routed layout of release 1.1) was read against the
+requirements, the register file and store RTL, the register rules of the
+interface specification, the four-panel closure record and the sign-off
+command's notes on ECOs, with no run made for the review. Its five
+findings are listed below as E1 to E5, each with the test or run that
+covers it.
+
+=====  ======================================  ========  ==========================================  ==================================
+No.    Failing case                            Severity  Fix                                         Covered by
+=====  ======================================  ========  ==========================================  ==================================
+E1     A sticky ``STATUS`` flag is not tied    high      The bit belongs to the held set: a sweep    Bench ``results`` run: a clipped
+       to the set it is read with: a clean                 bit set by the taps, cleared at each        sweep followed by a clean one with
+       sweep n is discarded when sweep n+1                 completion (loaded or dropped) and two      the first set held, a clipped
+       clips while n is handled                            cycles after an abort, copied into          sweep dropped with ``OVERRUN``,
+                                                           ``RESULT_SWEEP`` bit 16 with the set.       21 aborts 0 to 20 cycles after
+                                                           ``STATUS``, ``IRQ_ENABLE`` and ``irq``      the first saturating update, core
+                                                           unchanged                                   reset (verification plan, section
+                                                                                                       10)
+E2     Routing only the changed nets in place  high      Held-wire routing in a session of its own   ECO routing log and record:
+       stopped on DRT-1231 in runs e1, e5                  from the edited DEF, every other net as     first rounds left 38 and 81
+       and e6                                              special wiring; new cells placed under      violations; with every net routed
+                                                           the fewest held M2 wires, the nets of       globally first, 3 after 8
+                                                           those wires and of the first round's        iterations; the second round 0;
+                                                           violations routed with the changed nets,    ``nets_rerouted`` from
+                                                           and every net routed globally first         ``[frozen]``
+E3     Copying the taps' fan-in cones copies   high      Hand edit: each store's two carry nets      trace_nets.py log (each carry net
+       the accumulator loop (about 400 cells               traced back from the saturation gates       checked against its add's carry by
+       a panel)                                            ahead of ``w_data``, one NAND, one AND      simulation); ``equiv`` against the
+                                                           and the tap flop beside the store           resynthesized RTL; loop report,
+                                                                                                       256 endpoints with the carry nets'
+                                                                                                       loads
+E4     The version and the new bit rewire      medium    Read data bits 16, 8 and 9 edited at the    Cell list (no gate of the result
+       the result window's long nets                       read data register's input, the start of    window's mux changed); ``equiv``;
+                                                           a read formed as the frozen read path       slew at sign-off
+                                                           forms it; the result window's mux left
+                                                           as it is
+E5     The frozen placement check fails on     medium    ``[frozen]`` keeps placement and            ``frozen`` check of the ECO's
+       removed gates, and ``clock_tree`` on                ``clock_tree``; the new flops are listed    sign-off, its except list in the
+       added flops                                         under ``except`` with their reason; no      ECO record
+                                                           gate is removed, and the fill needs no
+                                                           entry
+=====  ======================================  ========  ==========================================  ==================================

@@ -618,12 +618,16 @@ scan and reset hooks of ``bogra_bme_p4``, with these differences:
   ``repair_design`` buffers high-fanout nets as trees by location.
 - Every port is fixed at the place it has in ``bogra_bme_p4`` before the
   pin placer runs.
-- The result nets from the rankers to the register file that are longer
-  than 40 um get twice the minimum spacing on M4 to M7 after global
-  routing, which keeps the coupling within their bus near the estimate.
+- The result nets from the rankers to the register file keep the
+  default spacing. Twice the minimum spacing on them made the detailed
+  router four times slower (run h1), so their slew is repaired on the
+  extracted load instead.
 - The repair stage on the routed database repairs slew, setup and then
-  hold to the 15 ps margin, and routes again only the nets of new and
-  resized cells and the nets whose wires pass over them.
+  hold to the 15 ps margin, and routes every net again in one detailed
+  route, since routing only the changed nets stopped on DRT-1231. A last
+  stage (``make vt``) then gives the cells of paths that fail once
+  extracted their SLVT twin, with no wire changed, and times hold at FF
+  again.
 - The macros' power for IR analysis is 2.75 mW for each accumulator macro
   and 1.32 mW for the sequence store, the figures at 1.0 GHz scaled with
   the clock, since the macros' power is dynamic.

@@ -153,9 +153,28 @@ view-check-sdc:
 	$(VIEW_PYTHON) scripts/view_check_sdc.py --report $(SIGNOFF_RUN)/report.json \
 	  $(foreach mode,$(VIEW_MODES),--constraints $(call view_mode_sdc,$(mode))) $(VIEW_SLACK)
 
+# ECO 1 keeps the frozen design's pins, outline and blockages, so its LEF
+# must equal the one written from the frozen design's final database.
+ifeq ($(LEVEL),bogra_bme_p4_eco1)
+VIEW_EXTRA_CHECKS = lef-frozen
+endif
+
+.PHONY: view-check-lef-frozen
+
+view-check-lef-frozen: $(VIEWS)/$(LEVEL).lef
+	BME_ODB=build/flow_p4/results/asap7/bogra_bme_p4/base/6_final.odb BME_LEF=$(VIEW_WORK)/frozen.lef \
+	  $(VIEW_OPENROAD) scripts/view_lef.tcl > $(VIEW_WORK)/lef_frozen.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/lef_frozen.log; exit 1; }
+	@if cmp -s $(VIEW_WORK)/frozen.lef $<; then \
+	  echo "view_check_lef_frozen: PASS ($< equals the LEF of the frozen design's final database)"; \
+	else \
+	  diff $(VIEW_WORK)/frozen.lef $< | head -20; \
+	  echo "view_check_lef_frozen: FAIL ($< differs from the LEF of the frozen design's final database)"; exit 1; \
+	fi
+
 view-checks:
 	@failed=""; \
-	for check in lef liberty sdc; do \
+	for check in lef liberty sdc $(VIEW_EXTRA_CHECKS); do \
 	  $(MAKE) --no-print-directory view-check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views: FAIL ($${failed# })"; exit 1; fi; \

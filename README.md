@@ -15,6 +15,7 @@ The design is built at three levels from the same RTL, listed below.
 | `bogra_bme` | 3 | 1.0 GHz | 192 bits, six lanes | six register files, sequence store | 116.64 x 174.96 um | 1.0 |
 | `bogra_bme_p4` | 4 | 1.0 GHz | 256 bits, eight lanes | eight register files, sequence store | 132.48 x 198.72 um | 1.1 |
 | `bogra_bme_p4_1g1` | 4 | 1.1 GHz | 256 bits, eight lanes | eight register files, sequence store | 132.48 x 198.72 um | 1.2 |
+| `bogra_bme_p4`, revision 2 (ECO 1, sign-off name `bogra_bme_p4_eco1`) | 4 | 1.0 GHz | 256 bits, eight lanes | eight register files, sequence store | 132.48 x 198.72 um | 1.3 |
 
 `bogra_bme_p4` is the top of `bogra_bme` at `PANELS` = 4 under its own
 name (rtl/p4/bogra_bme_p4.v, written by scripts/gen_p4_top.sh), with its
@@ -30,6 +31,21 @@ is half the core clock, 550 MHz. Its top is generated under its own name
 (flow/bogra_bme_p4_1g1, on `bogra_bme_p4`'s hooks) and work folder, and
 one more stage after the repair stage (`make vt`, threshold-voltage swaps
 on the routed layout). Its layout is in runs/bogra_bme_p4_1g1/layout.png.
+
+Revision 2 of `bogra_bme_p4` is ECO 1, made on release 1.1's routed
+layout: `RESULT_SWEEP` bit 16 `SATURATED` tells firmware that the held
+result set's sweep clipped an accumulator word, and `ID` reads version
+0x02. It is the same cell, `bogra_bme_p4`, with the same pins, outline,
+placement and clock tree. The frozen design's RTL, bench and scripts are
+unchanged; the ECO's RTL and bench changes are patches in eco/eco1, which
+make applies to a copy, and its scripts edit, place and route on the
+frozen design's final database (`make eco1 LEVEL=bogra_bme_p4_eco1`). Its
+sign-off configuration is signoff/bogra_bme_p4_eco1.toml and its record
+runs/bogra_bme_p4_eco1/record.rst.
+
+Every signed-off layout carries its `ID` version: `bogra_bme` (run c2),
+`bogra_bme_p4` revision 1 (run d3) and `bogra_bme_p4_1g1` (run h2) read
+0x01, and `bogra_bme_p4` revision 2 (ECO 1) reads 0x02.
 
 ![Final layout of run d3, bogra_bme_p4](runs/bogra_bme_p4/layout.png)
 
@@ -249,6 +265,7 @@ grade (run h2, sign-off run sg2).
 | Folder | Contents |
 |---|---|
 | rtl/ | Verilog RTL, one module per file; rtl/p4 and rtl/p4_1g1 the generated tops of the four-panel levels |
+| eco/ | ECO 1 on `bogra_bme_p4`: RTL and bench patches, its flow settings and scripts |
 | macros/ | Simulation models of the kit's memory macros |
 | tb/ | Self-checking top-level testbench, every level |
 | model/ | Bit-exact reference model (Python) |
@@ -277,7 +294,11 @@ derivative (about 90 minutes to GDS at 8 threads, then the repair stage,
 signoff LEVEL=bogra_bme_p4_1g1` for the speed grade (in run h2 about an
 hour for global and detailed routing, then the repair stage, about an hour
 and 29 GB since it routes every net again, and the threshold-voltage stage,
-`make vt LEVEL=bogra_bme_p4_1g1`, seven minutes).
+`make vt LEVEL=bogra_bme_p4_1g1`, seven minutes). `make signoff
+LEVEL=bogra_bme_p4_eco1` rebuilds the frozen `bogra_bme_p4` (its stages
+are found up to date when their inputs are unchanged), synthesizes the
+patched RTL and runs the ECO stage, `make eco1 LEVEL=bogra_bme_p4_eco1`,
+on the frozen final database.
 The test command, which
 CI runs, is:
 
@@ -287,10 +308,13 @@ It runs the model self-test, the case-file check and the generated-top
 check, then the three levels side by side: the sign-off tool's lock,
 design, bench, coverage and mutant checks of `bogra_bme` and
 `bogra_bme_p4`, the lock and design checks of `bogra_bme_p4_1g1`, and the
-flow through placement of each level. The floorplan checks and the sign-off
-tool's early runs on the three placed databases follow; the speed grade's
-floorplan check also compares its ports with `bogra_bme_p4`'s placement.
-It ends with a line `ci: N passed, N failed`.
+flow through placement of each level. Beside them, ECO 1's patches are
+applied to a copy of the frozen RTL and bench (`make eco1-sources
+LEVEL=bogra_bme_p4_eco1`), and the sign-off tool's lock, design and bench
+checks run on the ECO's configuration. The floorplan checks and the
+sign-off tool's early runs on the three placed databases follow; the
+speed grade's floorplan check also compares its ports with
+`bogra_bme_p4`'s placement. It ends with a line `ci: N passed, N failed`.
 
 The speed grade shares its function checks with `bogra_bme_p4`: its top
 is the same generated RTL under another module name (checked by the
