@@ -136,6 +136,8 @@ stage = digest=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null; echo '$(6)'; \
 # ECO 1 starts from the frozen design's final database, whose stages are
 # those of bogra_bme_p4.
 ifeq ($(LEVEL),bogra_bme_p4_eco1)
+.PHONY: eco
+
 synth floorplan place cts route final eco:
 	@$(MAKE) --no-print-directory $@ LEVEL=bogra_bme_p4
 else
