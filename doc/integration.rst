@@ -264,3 +264,29 @@ Path                                 Before (in)  After (out)  Inside budget
 ``core_rst_n`` to ``desc_ready``     150 ps       450 ps       279 ps
 ``axi_rst_n`` to ``s_axil_*ready``   300 ps       900 ps       588 ps
 ===================================  ===========  ===========  =============
+
+10. Revision 2 of ``bogra_bme_p4`` (ECO 1)
+==========================================
+
+Revision 2 of ``bogra_bme_p4`` (ECO 1) replaces revision 1 (release 1.1)
+at the top: it is the same cell, ``bogra_bme_p4``, with the same ports,
+pin places, outline, placement and clock tree, delivered with ``make
+views LEVEL=bogra_bme_p4_eco1`` into ``build/views/bogra_bme_p4_eco1/``.
+The two revisions must not be mixed in one library, since their views
+carry one cell name. Firmware tells them apart by ``ID``: version 0x01 is
+revision 1, 0x02 revision 2, whose ``RESULT_SWEEP`` bit 16 is
+``SATURATED`` (interface specification, section 7).
+
+The views differ from release 1.1's as listed below.
+
+==========  =====================================================================
+View        Difference from release 1.1
+==========  =====================================================================
+LEF         None: the views check compares it with the LEF written from the
+            frozen design's final database, byte for byte
+GDS         56 new cells and the wiring of the changed nets
+Netlist     56 new cells (8 scan flip-flops on existing clock leaves and chains)
+SPEF        The changed nets and their neighbours' coupling
+Liberty     The same pins and arcs; delays from the new extraction
+SDC         The same constraints; the port budgets resolved on the new layout
+==========  =====================================================================
