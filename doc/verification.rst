@@ -385,9 +385,10 @@ Core reset                           2,170     A clipped set is held and a clipp
 ===================================  ========  ===================================================
 
 Every run passes on the patched RTL. The sign-off runs were made on the
-working tree with the patches in place, in ``build/eco1_tb/signoff_bench``
-(lock, design and bench) and ``build/eco1_tb/signoff_function`` (with
-coverage and mutants), and both pass. Their figures are listed below
+working tree with the patches in place, lock, design and bench first,
+then with coverage and mutants, and both pass; sign-off run se2 on ECO 1's
+layout (run k1) passed the bench, gate-level, coverage and mutant checks
+again. Their figures are listed below
 beside those of the frozen design (section 7).
 
 =================================  ==================  ==================  ================

@@ -223,3 +223,30 @@ Releases 1.0 and 1.1 stay as released: no input of a flow stage of
 stamps of runs c2 and d3). The shared files that changed are the Makefile,
 the own-check scripts, scripts/views.mk, scripts/gen_p4_top.sh and the CI
 script; none is a flow-stage input of those levels.
+
+7. Release 1.3: ECO 1 on ``bogra_bme_p4``
+=========================================
+
+Release 1.3 is revision 2 of ``bogra_bme_p4``, ECO 1 (the ``SATURATED``
+bit and ``ID`` version 0x02), made on release 1.1's final database. Its
+layout is that of run k1: a fresh clone with an empty build folder, which
+rebuilt the frozen design with stage digests equal to run d3's and ran
+the ECO stage at commit eded250 (runs/bogra_bme_p4_eco1/record.rst). It is
+not signed off, as listed below.
+
+==========  ==============================================  ================================================
+Run         Command                                         Verdict
+==========  ==============================================  ================================================
+se1         ``make signoff LEVEL=bogra_bme_p4_eco1`` in     Own checks PASS; its sign-off run had not
+            run k1's clone                                  finished when this record was written
+se2         ``signoff run signoff/bogra_bme_p4_eco1.toml    ``SIGNOFF OPEN``, 27 passed, routing and DRC
+            --record``, beside se1                          open (signoff/pending), record written into
+                                                            runs/signoff.csv
+==========  ==============================================  ================================================
+
+The release bars (``--release``) and ``make views
+LEVEL=bogra_bme_p4_eco1`` were not run: with routing and DRC open the
+bars cannot be met. Releases 1.0, 1.1 and 1.2 are unchanged: no input of
+their flow stages changed, and run k1 rebuilt release 1.1's database with
+run d3's stage digests and a byte-identical netlist and DEF.
+

@@ -85,6 +85,15 @@ sg2 (sign-off of h2)      4        vt      +5.2        0          +8.4       n/a
 sg3 (record of h2)        4        vt      +5.2        0          +8.4       n/a       0      SIGNOFF PASS, record written
 sg4 (sign-off of h2)      4        vt      +5.2        0          +8.4       n/a       0      SIGNOFF PASS, 29 checks
 sg5 (release, h2)         4        vt      +5.2        0          +8.4       n/a       0      SIGNOFF PASS, release bars
+x1 (ECO 1 on d3)          4        eco1    n/a         n/a        n/a        n/a       38     held wires, stopped
+x2 (ECO 1 on d3)          4        eco1    n/a         n/a        n/a        n/a       81     site by held M2, stopped
+x3 (ECO 1 on d3)          4        eco1    n/a         n/a        n/a        n/a       3      global route first, round 1
+x4 (ECO 1 on d3)          4        eco1    +7.9        0          +9.2       n/a       0      round 2, 133 nets
+xs1 (sign-off of x4)      4        eco1    +7.9        0          +9.2       n/a       0      FAIL: equiv, routing, drc
+x5, x6 (ECO 1 on d3)      4        eco1    n/a         n/a        n/a        n/a       1,048  repair and in-place, stopped
+k1 (d3 rebuilt, clean)    4        eco     +6.4        0          +9.4       n/a       0      stage digests equal d3's
+k1, ECO stage             4        eco1    -9.1        -9.1       +9.2       n/a       0      56 cells, 148 nets routed
+se2 (sign-off of k1)      4        eco1    +1.6        0          +9.2       n/a       0      SIGNOFF OPEN, routing and DRC
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
@@ -115,3 +124,11 @@ so7 and so8 (release.rst). Release 1.1 is commit 32aa076, which adds the
 four-panel level with the layout of run d3 and sign-off runs sp7 and sp8.
 Release 1.2 is commit 544dcb7, which adds the speed grade with the layout
 of run h2 and sign-off runs sg4 and sg5.
+
+Runs x1 to x6, k1 and se2 are those of ECO 1 on ``bogra_bme_p4``,
+recorded in runs/bogra_bme_p4_eco1/record.rst. x1 to x6 worked on run d3's
+own database; their DRC column is the detailed router's count. Run k1 is a
+fresh clone with an empty build folder that rebuilt the frozen design
+(stage digests equal to d3's) and ran the ECO stage at commit eded250; its
+ECO row is the flow's final report with the flow SDC, and se2's is the
+sign-off command's with the functional SDC.

@@ -44,3 +44,18 @@ bogra_bme_p4_1g1,setup_slack_ns,0.005189
 bogra_bme_p4_1g1,synth_cells,74814
 bogra_bme_p4_1g1,timed_endpoints,44666
 bogra_bme_p4_1g1,wire_length_um,513624
+bogra_bme_p4_eco1,bench_cycles,102877
+bogra_bme_p4_eco1,bench_re_per_panel_cycle,2
+bogra_bme_p4_eco1,bench_result_latency_cycles,153
+bogra_bme_p4_eco1,cell_area_um2,11165.1
+bogra_bme_p4_eco1,core_area_um2,24910.8
+bogra_bme_p4_eco1,die_area_um2,26326.4
+bogra_bme_p4_eco1,excepted_endpoints,0
+bogra_bme_p4_eco1,exceptions,2
+bogra_bme_p4_eco1,hold_slack_ns,0.009223
+bogra_bme_p4_eco1,period_ns,1
+bogra_bme_p4_eco1,power_mw,86.7528
+bogra_bme_p4_eco1,setup_slack_ns,0.001611
+bogra_bme_p4_eco1,synth_cells,74662
+bogra_bme_p4_eco1,timed_endpoints,44698
+bogra_bme_p4_eco1,wire_length_um,560350

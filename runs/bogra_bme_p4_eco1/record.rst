@@ -1,0 +1,270 @@
+.. ===========================================================================
+.. record.rst : ECO 1 on bogra_bme_p4, edits, routing and results
+.. ===========================================================================
+
+==========================
+ECO 1 on ``bogra_bme_p4``
+==========================
+
+ECO 1 adds ``RESULT_SWEEP`` bit 16 ``SATURATED`` and ``ID`` version 0x02
+to the four-panel block (interface specification, section 7), as an
+engineering change on release 1.1's final database (run d3). The frozen
+design is rebuilt by make from its unchanged RTL and scripts, and the
+ECO stage (``make eco1 LEVEL=bogra_bme_p4_eco1``) edits, places and routes
+on its final database. The development runs x1 to x4 worked on run d3's
+own database; the figures below are those of run k1, a fresh clone with
+an empty build folder, unless a row names another run.
+
+1. Edits
+========
+
+The patched RTL (eco/eco1/rtl.patch) is synthesized with the frozen
+design's settings, and its netlist is the reference of the equivalence
+proof. The database is edited by hand (eco/eco1/edit.tcl), in three
+groups listed below.
+
+=======================  =====  =========================================================
+Group                    Cells  Content
+=======================  =====  =========================================================
+Store taps, per panel    4      NAND of the two inverted carry nets, AND with the D net of
+                                ``w_valid``, the tap flop on the store's gated clock, and
+                                a BUFx6f for the hop to the register file
+Sweep and held bits      16     ``sat_abort[1:0]``, ``sat_sweep``, ``sat_held`` and their
+                                gates, beside ``RESULT_SWEEP`` in the south strip
+Read data 16, 8 and 9    24     Address decode of words 0x000 and 0x008, the start of a
+                                read as the frozen read path forms it, and one gate at
+                                each bit's D input
+=======================  =====  =========================================================
+
+The cells added, by type, are 8 SDFHx1, 10 AND2x2, 7 NAND2x1, 11 INVx1,
+5 AND4x1, 4 AND3x1, 4 OR2x2, 4 BUFx6f, 1 AND5x1, 1 AO22x1 and 1 XOR2x1,
+56 in all, every one in LVT. Their places are in
+runs/bogra_bme_p4_eco1/edits.txt, written by the ECO stage.
+
+The read start is the part that took a second try. Synthesis recoded the
+access state machine one-hot (``state[0]`` IDLE, ``state[1]`` STORE_DONE,
+``state[2]`` STORE_FREE) and decodes each state from its own bit, so the
+codes that no reset reaches behave as several states at once. A start
+decoded as ``state == IDLE`` from two bits (run x4) failed ``equiv`` on
+read data bits 8, 9 and 16 only (``3 of 10791 registers' next states
+differ``). The edit now forms the start from the three bits, the store
+completion toggles and the core reset exactly as the frozen read path
+does; trace_nets.py checks that form against read data bits 0 and 8 of
+the frozen netlist by simulation before the edit is made, and ``equiv``
+proves the result.
+
+2. Carry nets
+=============
+
+Each store's carry nets were found by tracing back from the saturation
+gates ahead of ``w_data`` (eco/eco1/trace_nets.py): for bits 0 to 35 and
+36 to 63, the inputs of each D driver are followed back through buffers
+and inverters to their root, and the root reaching most of the field's
+gates is checked against the carry out of its add by simulating its cone
+from the store's registers over 512 random patterns. The four stores were
+synthesized alike, so the nets carry the same names in each panel, listed
+below.
+
+=======  =====================================  ============  ======================================
+Panel    Net                                    Field         Found
+=======  =====================================  ============  ======================================
+0 to 3   ``g_panel[p].u_acc_store/_1169_``      signal        Inverted carry, an OAI21 driving three
+                                                              BUFx12f; reaches 31 of 36 gates
+0 to 3   ``g_panel[p].u_acc_store/_0890_``      interference  Inverted carry, an OR2 driving two
+                                                              BUFx6f; reaches 22 of 28 gates
+=======  =====================================  ============  ======================================
+
+The qualifier is the D net of ``w_valid`` (``g_panel[p].u_acc_store/_0667_``),
+checked the same way to equal ``core_rst_n`` and ``x_valid`` and not
+``flush``. The nets ``ev_aborted``, ``ev_ranked`` and ``results_load`` were
+checked against their registers and the RTL's load condition.
+
+3. Routing
+==========
+
+The changed nets are the nets that gained or lost a pin: new nets, the
+carry and qualifier nets, the clock leaf, scan enable and chain nets of
+the new flip-flops, the register outputs and reset nets that feed the new
+gates, and the old D nets of read data bits 8, 9 and 16. Every other wire
+was to stay. Routing only the changed nets in place had stopped on
+DRT-1231 in runs e1, e5 and e6, so the first method holds the other wires
+in a scratch session (eco/eco1/route.tcl): it is read from the edited DEF,
+every other net's wiring becomes special wiring, which the routers leave
+as it is, and only the changed nets are routed. Their wiring is then
+written into the edited database by the wire encoder (eco/eco1/splice.py,
+eco/eco1/finish.tcl); a DEF read back instead lost the netlist's hierarchy,
+and with it 2,002 lines of the final report's extraction. The attempts
+are listed below, all on run d3's database.
+
+=====  ====================================================  ==========================================
+Run    Change                                                Result
+=====  ====================================================  ==========================================
+x1     Held wires; new cells at the mean of their pins,      38 violations left in the stubborn
+       legalized with every other cell locked                iterations, stopped: held M2 wires over
+                                                             45 of the 48 new cells (144 nets over
+                                                             them), so their pins had no access
+x2     New cells in the free site under the fewest held      81 violations left, stopped; 97 markers
+       M2 wires (24 shapes left), and the nets of those      were on the long tap nets, routed through
+       wires routed too                                      full M2 and M3 tracks beside the stores,
+                                                             since the global router counts no special
+                                                             wiring as demand
+x3     Every net routed globally before the hold, so the     3 violations after 8 iterations, all
+       changed nets' guides share tracks with the others     beside panel 3's carry net
+x4     Second round: the three held nets in those            0 violations after 14 iterations, 133
+       violations routed with the changed nets               nets; the sign-off routing check then
+                                                             found 59 corner-spacing and end-of-line
+                                                             markers against held wires, and the DRC
+                                                             deck 11 corner-to-corner ones
+x5     Detailed routing on the spliced database, to          Stopped: with the frozen guides still in
+       mend those markers                                    the database it routed every net again
+                                                             (track assignment of 364,817 wires)
+x6     In place, with every net's guides removed so that     1,048 violations after the first
+       only the changed nets get guides                      iteration (537 held-wire), stopped for
+                                                             time
+=====  ====================================================  ==========================================
+
+The detailed router checks corner spacing against routed shapes but not
+against special wiring, so the held-wire method cannot see those markers,
+and routing in place (x6) did not converge in the time left. The ECO stage
+keeps the method of x4, with the first round stopped after 8 iterations
+and the second routing the held nets of its violations. The markers that
+it leaves are the stage's open item.
+
+The stage of run k1 logged the two rounds below (6_eco1_route1.log,
+6_eco1_route2.log and the stage's own lines).
+
+::
+
+    ECO 1: new cells placed, 29 held M2 shapes of 25 nets over them
+    ECO 1: 56 cells added, 145 nets to route
+    ECO 1 routing: 81498 nets held as special wiring (1624862 shapes), 145 nets to route
+    [INFO DRT-0199]   Number of violations = 537.   (then 114, 63, 34, 33, 33, 5, 5, 3)
+    ECO 1 routing, round 1: 145 nets routed, 3 violations, 3 held nets in them
+    ECO 1 routing, round 2: 148 nets to route, 3 of them held in round 1
+    [INFO DRT-0199]   Number of violations = 602.   (then down to 0 in iteration 13)
+    ECO 1 routing, round 2: 148 nets routed, 0 violations, 0 held nets in them
+    splice: routing of 148 nets taken from build/eco1/results/asap7/bogra_bme_p4/base/6_eco1_routed.def
+    ECO 1: wiring of 148 nets written into the edited database
+    ECO 1: 0 antenna violations after routing
+
+The held nets routed with the changed ones are the 25 whose M2 wires pass
+over a new cell and the three of round 1's violations (panel 3's store,
+beside its signal carry net). Each round's detailed route took about 10
+minutes and 15 GB at 6 threads; the whole stage took 35 minutes from the
+frozen final database to the GDS (01:20 to 01:55), against about 3 hours
+for the frozen design's flow to its repaired final database.
+
+4. Accumulator loop
+===================
+
+runs/bogra_bme_p4_eco1/accumulator_loop.txt lists all 256 stage W
+endpoints at SS with OCV: the worst is +171.5 ps and none is negative
+(run d3: +180.9 ps). It also lists the carry nets with their loads. Each
+carries one more load, the tap's NAND2, and its total capacitance rose as
+listed below (minimum to maximum of the Liberty pin values, fF).
+
+=================================  ========  ===============  ===============
+Net                                Loads     Run d3           ECO 1 (k1)
+=================================  ========  ===============  ===============
+``g_panel[0].u_acc_store/_1169_``  4 to 5    8.7 to 10.7      11.4 to 13.6
+``g_panel[0].u_acc_store/_0890_``  4 to 5    6.7 to 7.9       7.7 to 9.3
+``g_panel[1].u_acc_store/_1169_``  4 to 5    7.7 to 9.7       10.1 to 12.3
+``g_panel[1].u_acc_store/_0890_``  4 to 5    5.9 to 7.1       6.5 to 8.1
+``g_panel[2].u_acc_store/_1169_``  4 to 5    8.6 to 10.6      9.8 to 12.1
+``g_panel[2].u_acc_store/_0890_``  4 to 5    8.4 to 9.5       9.6 to 11.2
+``g_panel[3].u_acc_store/_1169_``  4 to 5    9.9 to 11.9      11.8 to 14.1
+``g_panel[3].u_acc_store/_0890_``  4 to 5    6.5 to 7.7       7.2 to 8.8
+=================================  ========  ===============  ===============
+
+The carry nets were routed again, with the tap's pin, so part of each rise
+is wire (panel 0's signal carry went from 2.9 to 5.0 fF of wire).
+
+5. Picture
+==========
+
+runs/bogra_bme_p4_eco1/layout.png is the final layout of run k1 with the
+56 new cells marked in red (``make picture LEVEL=bogra_bme_p4_eco1``):
+three or four beside each store, and the rest in the south strip beside
+the register file.
+
+6. Sign-off and figures
+=======================
+
+Run k1 is a fresh clone with an empty build folder. ``make signoff
+LEVEL=bogra_bme_p4_eco1`` rebuilt the frozen design (commit 9a21d5a onward;
+its stage digests equal run d3's stamps, listed below), and ran the ECO
+stage at commit eded250. Sign-off run se2 (``signoff run
+signoff/bogra_bme_p4_eco1.toml --record``) ran beside the make run's own
+sign-off (se1): ``SIGNOFF OPEN bogra_bme_p4_eco1 (not signed off): 27
+passed; open: routing, drc``. Its 15 figures are in runs/signoff.csv.
+``equiv`` and ``frozen`` passed, and se1's own checks passed (clock tree,
+scan shift through all eight chains of 1,348 to 1,352 flops, reset, Vt,
+utilization, accumulator loop). se1's sign-off run had not finished when
+this record was written.
+
+=========  ================  ================
+Stage      Stamp of run d3   Stamp of run k1
+=========  ================  ================
+synth      2ac608c0217c8e7b  2ac608c0217c8e7b
+floorplan  d3f14b975224197a  d3f14b975224197a
+place      ded433e5202cbb4a  ded433e5202cbb4a
+cts        95fbc0c249e88690  95fbc0c249e88690
+route      d4cad471151dadff  d4cad471151dadff
+final      819b876069673b76  819b876069673b76
+eco        530f09cd7414a63e  530f09cd7414a63e
+=========  ================  ================
+
+The rebuilt final netlist and DEF are byte-identical to run d3's.
+``[frozen]`` kept ports, placement, clock tree, pins, pin order and
+outline, with the eight new flops (``*sat_tap*``, ``*sat_abort*``,
+``*sat_sweep*``, ``*sat_held*``) excepted because they join the clock
+tree's leaf nets. Its figures: 56 cells added, none moved, removed or
+resized, 148 nets rerouted (goals: at most 65 and 180). The figures of
+run d3 (sign-off run sp7) and of ECO 1 (se2 and se1's own checks) are
+listed below.
+
+================================  =================  =================
+Figure                            Run d3 (sp7)       ECO 1 (k1, se2)
+================================  =================  =================
+Setup, func, SS                   +6.4 ps            +1.6 ps
+Setup, func, FF                   +319.0 ps          +319.0 ps
+Setup, shift, SS                  +1,845.1 ps        +1,848.6 ps
+Setup, shift, FF                  +1,902.9 ps        +1,905.1 ps
+Hold, func, SS                    +19.3 ps           +19.1 ps
+Hold, func, FF                    +9.4 ps            +9.2 ps
+Hold, shift, SS                   +19.3 ps           +19.1 ps
+Hold, shift, FF                   +9.4 ps            +9.2 ps
+core_clk insertion max, skew, SS  326.0, 54.0 ps     326.5, 54.5 ps
+Clock skew (sign-off)             49.3 ps            49.7 ps
+Max slew                          met                met
+IR drop, worst rail               0.93%              0.93%
+Power, workload                   86.7 mW            86.8 mW
+Macro power                       68.1 mW            68.1 mW
+SLVT                              2.74%              2.74%
+Placed cells                      81,645             81,701
+Registers                         11,039             11,047
+Wire length                       559,030 um         560,350 um
+Cells added, nets rerouted        n/a                56, 148
+Stage run time                    about 3 h (flow)   35 min (ECO stage)
+================================  =================  =================
+
+The worst setup path is now new: ``core_rst_n`` into read data bit 16
+through the read start's reset term, +1.6 ps; the ranker's select class
+of run d3 follows at +7.9 ps (runs/bogra_bme_p4_eco1/worst_paths.txt).
+Hold is unchanged within 0.2 ps.
+
+7. Open
+=======
+
+- Routing and DRC: 55 corner-spacing and end-of-line markers in the
+  routing check and 15 corner-to-corner errors in the kit's deck, between
+  rerouted and held wires (signoff/pending). The router does not check
+  corner spacing against held special wiring; the next try is routing in
+  place with the frozen guides removed (x6), given the time to converge.
+- The flow's own final report reads -9.1 ps of setup with the flow SDC,
+  where sign-off reads +1.6 ps with the functional SDC; not traced.
+- ``make views LEVEL=bogra_bme_p4_eco1``, with the LEF compared with
+  release 1.1's, was not run.
+- ``--release`` was not run: with routing and DRC open it cannot pass.
+- se1 (``make signoff``) finished its own checks; its sign-off run was
+  still going when the records were committed.

@@ -91,6 +91,11 @@ passed its checks. Releases 1.0 and 1.1 are unchanged (their stage
 digests equal the stamps of runs c2 and d3). runs/release.rst section 6
 records it.
 
+Release 1.3 is ECO 1, revision 2 of `bogra_bme_p4`, from the layout of
+run k1; it is not signed off (routing and DRC open, see Status), and its
+release bars were not run. Its sources are unchanged since commit
+eded250, at which run k1 ran the ECO stage.
+
 ## Targets and results
 
 The targets are the specification's, from the locked limits of each level.
@@ -140,6 +145,25 @@ derivative, runs/bogra_bme_p4_1g1/ for the speed grade).
   negative (`make loop-report LEVEL=bogra_bme_p4_1g1`).
 
 ## Status
+
+ECO 1 (revision 2 of `bogra_bme_p4`) is not signed off. Run k1 rebuilt the
+frozen design from a fresh clone with an empty build folder (stage
+digests equal to run d3's) and ran the ECO stage; sign-off run se2
+(`signoff run signoff/bogra_bme_p4_eco1.toml --record`) gave `SIGNOFF OPEN
+bogra_bme_p4_eco1: 27 passed; open: routing, drc`, with `equiv`, `frozen`,
+timing, bench, gate-level, coverage and mutant checks passed. The routing
+of the changed nets with every other wire held leaves 55 corner-spacing
+and end-of-line markers against held wires, and the kit's deck 15
+corner-to-corner errors; the detailed router does not check corner
+spacing against held special wiring. Three routing methods and two
+repairs were tried (runs x1 to x6); the misses stand in signoff/pending
+and the runs in runs/bogra_bme_p4_eco1/record.rst. Figures of se2: setup
++1.6 ps func SS (`core_rst_n` into read data bit 16), hold +9.2 ps FF,
+56 cells added, 148 nets rerouted, IR 0.93%, 86.8 mW, accumulator loop
++171.5 ps over 256 endpoints (runs/bogra_bme_p4_eco1/accumulator_loop.txt),
+throughput 2.0000 and latency 153 on the patched bench. The views of
+revision 2 were not built yet.
+
 
 All three levels pass the sign-off command and are released (1.0, 1.1
 and 1.2). The speed grade `bogra_bme_p4_1g1` passed it
