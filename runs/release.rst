@@ -237,8 +237,8 @@ not signed off, as listed below.
 ==========  ==============================================  ================================================
 Run         Command                                         Verdict
 ==========  ==============================================  ================================================
-se1         ``make signoff LEVEL=bogra_bme_p4_eco1`` in     Own checks PASS; its sign-off run had not
-            run k1's clone                                  finished when this record was written
+se1         ``make signoff LEVEL=bogra_bme_p4_eco1`` in     Own checks PASS, then ``SIGNOFF OPEN``, 28
+            run k1's clone                                  passed, routing and DRC open
 se2         ``signoff run signoff/bogra_bme_p4_eco1.toml    ``SIGNOFF OPEN``, 27 passed, routing and DRC
             --record``, beside se1                          open (signoff/pending), record written into
                                                             runs/signoff.csv

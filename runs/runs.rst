@@ -94,6 +94,7 @@ x5, x6 (ECO 1 on d3)      4        eco1    n/a         n/a        n/a        n/a
 k1 (d3 rebuilt, clean)    4        eco     +6.4        0          +9.4       n/a       0      stage digests equal d3's
 k1, ECO stage             4        eco1    -9.1        -9.1       +9.2       n/a       0      56 cells, 148 nets routed
 se2 (sign-off of k1)      4        eco1    +1.6        0          +9.2       n/a       0      SIGNOFF OPEN, routing and DRC
+se1 (make signoff, k1)    4        eco1    +1.6        0          +9.2       n/a       0      own PASS, SIGNOFF OPEN, 28
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
@@ -125,7 +126,7 @@ four-panel level with the layout of run d3 and sign-off runs sp7 and sp8.
 Release 1.2 is commit 544dcb7, which adds the speed grade with the layout
 of run h2 and sign-off runs sg4 and sg5.
 
-Runs x1 to x6, k1 and se2 are those of ECO 1 on ``bogra_bme_p4``,
+Runs x1 to x6, k1, se1 and se2 are those of ECO 1 on ``bogra_bme_p4``,
 recorded in runs/bogra_bme_p4_eco1/record.rst. x1 to x6 worked on run d3's
 own database; their DRC column is the detailed router's count. Run k1 is a
 fresh clone with an empty build folder that rebuilt the frozen design

@@ -199,8 +199,9 @@ sign-off (se1): ``SIGNOFF OPEN bogra_bme_p4_eco1 (not signed off): 27
 passed; open: routing, drc``. Its 15 figures are in runs/signoff.csv.
 ``equiv`` and ``frozen`` passed, and se1's own checks passed (clock tree,
 scan shift through all eight chains of 1,348 to 1,352 flops, reset, Vt,
-utilization, accumulator loop). se1's sign-off run had not finished when
-this record was written.
+utilization, accumulator loop), and its sign-off run gave ``SIGNOFF OPEN
+bogra_bme_p4_eco1 (not signed off): 28 passed; open: routing, drc``, its
+record check reading se2's rows.
 
 =========  ================  ================
 Stage      Stamp of run d3   Stamp of run k1
@@ -266,5 +267,3 @@ Hold is unchanged within 0.2 ps.
 - ``make views LEVEL=bogra_bme_p4_eco1``, with the LEF compared with
   release 1.1's, was not run.
 - ``--release`` was not run: with routing and DRC open it cannot pass.
-- se1 (``make signoff``) finished its own checks; its sign-off run was
-  still going when the records were committed.

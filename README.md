@@ -150,7 +150,9 @@ ECO 1 (revision 2 of `bogra_bme_p4`) is not signed off. Run k1 rebuilt the
 frozen design from a fresh clone with an empty build folder (stage
 digests equal to run d3's) and ran the ECO stage; sign-off run se2
 (`signoff run signoff/bogra_bme_p4_eco1.toml --record`) gave `SIGNOFF OPEN
-bogra_bme_p4_eco1: 27 passed; open: routing, drc`, with `equiv`, `frozen`,
+bogra_bme_p4_eco1: 27 passed; open: routing, drc`, and `make signoff
+LEVEL=bogra_bme_p4_eco1` in the same clone (run se1: own checks PASS)
+gave `SIGNOFF OPEN`, 28 passed, with `equiv`, `frozen`,
 timing, bench, gate-level, coverage and mutant checks passed. The routing
 of the changed nets with every other wire held leaves 55 corner-spacing
 and end-of-line markers against held wires, and the kit's deck 15
