@@ -236,17 +236,12 @@ eco1-synth:
 	  $(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth synth)
 
 # The ECO on the frozen design's final database: the netlist edit and
-# placement (edit.tcl), routing of the changed nets with every other wire
-# held (route.tcl, in a session of its own), their wiring taken from that
-# session (splice.py) and written into the edited database, which is then
-# checked and filled (finish.tcl). The final report and GDS follow as in the flow. Its stamp
+# placement (edit.tcl), then routing of the changed nets in the edited
+# database with every other wire read as routed, its checks and the fill
+# (route.tcl). The final report and GDS follow as in the flow. Its stamp
 # follows the frozen repair stage's stamp, so a rebuilt frozen design with
 # other inputs makes it run again.
 ECO_RUN = BME_FROZEN_RESULTS=$(FROZEN_RESULTS) $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run
-
-# The changed nets are routed in up to two rounds (eco/eco1/config.mk).
-# If the first leaves a violation, the held nets in it are routed with the
-# changed nets in the second, from the same edited DEF.
 
 eco1: eco eco1-synth
 	@mkdir -p $(STAMPS) && cp $(FROZEN_WORK)/stamps/$(FLOW_VARIANT)/eco.sha $(STAMPS)/frozen.sha
@@ -255,16 +250,7 @@ eco1: eco eco1-synth
 	  for file in odb sdc; do cp $(FROZEN_RESULTS)/6_final.$$file $(RESULTS)/6_frozen.$$file || exit 1; done && \
 	  cp $(FROZEN_RESULTS)/2_floorplan.odb $(RESULTS)/ && \
 	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/edit.tcl RUN_LOG_NAME_STEM=6_eco1_edit && \
-	  rm -f $(RESULTS)/eco1_route_extra.txt && touch $(RESULTS)/eco1_route_extra.txt && \
-	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=6_eco1_route1 \
-	    BME_ECO_ROUND=1 && \
-	  { ! [ -s $(RESULTS)/eco1_route_conflicts.txt ] || \
-	    { cp $(RESULTS)/eco1_route_conflicts.txt $(RESULTS)/eco1_route_extra.txt && \
-	      $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=6_eco1_route2 \
-	        BME_ECO_ROUND=2; }; } && \
-	  python3 $(ECO_DIR)/splice.py $(RESULTS)/6_eco1_routed.def $(RESULTS)/eco1_changed_nets.txt \
-	    $(RESULTS)/eco1_route_extra.txt $(RESULTS)/eco1_routes.txt && \
-	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/finish.tcl RUN_LOG_NAME_STEM=6_eco1_finish && \
+	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=6_eco1_route && \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
 endif
 

@@ -27,13 +27,13 @@ export BME_ECO_M2_WEIGHT      = 3
 # nets, and every other wire is still held.
 export BME_ECO_STRIP_BLOCKED  = 1
 
-# The changed nets are routed with every other net held. The first round
-# stops after BME_ECO_ROUTE_ITER_FIRST iterations of the detailed router,
-# by which it came down to 3 violations in development, all beside one
-# carry net. The held nets in what is left are then routed as well, in a
-# second round of up to 64 iterations.
-export BME_ECO_ROUTE_ITER_FIRST = 8
+# The changed nets are routed in the edited database, with every other
+# net's wires read as routed (eco/eco1/route.tcl). In that session the
+# gcells are BME_ECO_GCELL um: with the frozen 0.57 um gcells, the
+# router's checker reads false markers on wires that it reads back from a
+# database, and would route their nets again.
+export BME_ECO_GCELL          = 1.871
 
 # The routers' results follow their thread count, so the ECO's routing
 # runs at a fixed count, whatever the flow's NUM_CORES.
-export BME_ECO_THREADS        = 6
+export BME_ECO_THREADS        = 8

@@ -2,8 +2,8 @@
 # edit.tcl : ECO 1 netlist edit and placement
 # ===========================================================================
 # Starts from the frozen design's final database (6_frozen.odb). Writes
-# the edited, placed and unrouted-where-changed design as a DEF for the
-# routing step, with the list of nets that it changed.
+# the edited, placed and unrouted-where-changed database for the routing
+# step, with the list of nets that it changed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_frozen.odb 6_frozen.sdc
@@ -622,5 +622,4 @@ dict for {name net} $changed_nets {
 close $list
 
 utl::report "ECO 1: [llength $new_cells] cells added, [dict size $changed_nets] nets to route"
-write_def $out/6_eco1_edited.def
 orfs_write_db $out/6_eco1_edited.odb
