@@ -719,8 +719,11 @@ leaf and scan enable of the nearest flip-flop of its group (the store's
 gated clock or the register file's core clock) and is stitched into that
 flip-flop's chain just ahead of it.
 
-The changed nets are routed with every other wire held. In a session of
-its own, read from the edited DEF, every other net's wiring becomes
-special wiring, which the routers leave as it is, and only the changed
-nets are routed. Their wiring is then copied into the edited DEF, which
-is read back, checked for antennas and filled.
+The changed nets are routed in the edited database with every other
+net's wires read as routed. Every guide is removed, so that only the nets
+without wires are routed globally, and the detailed router's first passes
+route only those; later passes may move a held net that a violation
+involves, and the stage lists any such net. For the routing session the
+gcells are 1.871 um and the held clock roots' non-default rules take the
+layers' own spacing; both are put back before the database is written.
+The result is checked for antennas and filled.

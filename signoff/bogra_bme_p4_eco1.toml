@@ -43,10 +43,11 @@ except = ["*sat_tap*", "*sat_abort*", "*sat_sweep*", "*sat_held*"]
 reason = "the new flops of the saturation bit join the clock tree's existing leaf nets"
 
 # ECO goals: the edit adds 56 cells (8 flops, 44 gates, 4 buffers for the
-# hops from the stores to the register file) and changes 120 nets; about
-# 25 held nets under the new cells and the held nets in the first routing
-# round's violations are routed with them (about 150 in development). The
-# bounds leave about a fifth for what a rebuild's routing may add.
+# hops from the stores to the register file) and changes 120 nets; the 25
+# held nets whose M2 wires pass over the new cells are routed with them,
+# and the router may move a few more held nets where a violation involves
+# them (145 in all in development). The bounds leave about a fifth for
+# what a rebuild's routing may add.
 [[goal]]
 figure = "cells_added"
 max    = 65

@@ -16,10 +16,13 @@
 #   with 1.871 um gcells. Routing in place on the frozen grid left 507
 #   violations after the first pass (development run x7), and the router
 #   would have routed the held nets in them again.
-# - the held nets have no non-default rule. With their rules, the router
-#   marked 140 spacing violations between the clock roots' frozen wires
-#   and the supply rails (run x7), which it would have routed again. The
-#   rules are put back before the database is written.
+# - the non-default rules of the held nets (the clock roots) have the
+#   layers' own spacing. With the rules' double spacing, the router marked
+#   140 spacing violations between the clock roots' frozen wires and the
+#   supply rails (run x7), which it would have routed again; with the
+#   rules taken off the nets (run k2), it wrote the roots' wires back
+#   without their rule. The spacings are put back before the database is
+#   written.
 #
 # The held-wire method in a session of its own, with the other nets as
 # special wiring, left 55 spacing markers against held wires at sign-off
@@ -130,18 +133,48 @@ set step [expr {round($::env(BME_ECO_GCELL) * [$block getDbUnitsPerMicron])}]
 session_grid $block $grid $step
 utl::report "ECO 1 routing: gcells of $step database units in this session"
 
-set rules {}
+# The held nets' non-default rules keep the frozen widths, and their
+# spacing is the layer's own for the session. Every net with such a rule
+# is held; the stage fails otherwise.
+set tech [[ord::get_db] getTech]
+set rules [dict create]
 foreach net [$block getNets] {
-  if {[dict exists $changed [$net getName]]} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
     continue
   }
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend rules $net $rule
-    $net setNonDefaultRule NULL
+  if {[dict exists $changed [$net getName]]} {
+    utl::error FLW 9445 "ECO 1 routing: changed net [$net getName] has the non-default rule [$rule getName]"
+  }
+  dict set rules [$rule getName] $rule
+}
+set spacings {}
+dict for {name rule} $rules {
+  foreach layer [$tech getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    lappend spacings $layer_rule [$layer_rule getSpacing]
+    $layer_rule setSpacing [$layer getSpacing]
   }
 }
-utl::report "ECO 1 routing: [expr {[llength $rules] / 2}] held nets without their non-default rule in this session"
+utl::report "ECO 1 routing: [dict size $rules] non-default rules at the layers' spacing in this session ([expr {[llength $spacings] / 2}] layer rules)"
+
+# The router writes every net's wires back, and a held net with a rule
+# came back with its paths' rule marks changed, though not its shapes
+# (run x9: the via paths that the frozen wires mark TAPER). So each such
+# net's frozen wire is kept in a copy that belongs to no net, and put back
+# if the router left its shapes as they were.
+set kept [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  dict set kept [$net getName] $copy
+}
 
 # ---------------------------------------------------------------------------
 # Detailed routing
@@ -149,8 +182,8 @@ utl::report "ECO 1 routing: [expr {[llength $rules] / 2}] held nets without thei
 set drc_report $::env(REPORTS_DIR)/eco1_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
-foreach {net rule} $rules {
-  $net setNonDefaultRule $rule
+foreach {layer_rule spacing} $spacings {
+  $layer_rule setSpacing $spacing
 }
 $grid resetGrid
 set_grid $grid X $frozen_x
@@ -178,6 +211,23 @@ dict for {name signature} $before {
     lappend moved $name
   }
 }
+set moved_names [dict create]
+foreach name $moved {
+  dict set moved_names $name 1
+}
+set restored 0
+dict for {name copy} $kept {
+  set net [$block findNet $name]
+  if {[dict exists $moved_names $name]} {
+    odb::dbWire_destroy $copy
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+  incr restored
+}
+utl::report "ECO 1 routing: frozen wires put back on $restored held nets with a non-default rule"
+
 set list [open $out/eco1_route_moved.txt w]
 foreach name $moved {
   puts $list $name

@@ -87,22 +87,17 @@ carry and qualifier nets, the clock leaf, scan enable and chain nets of
 the new flip-flops, the register outputs and reset nets that feed the new
 gates, and the old D nets of read data bits 8, 9 and 16. Every other wire
 was to stay. Routing only the changed nets in place had stopped on
-DRT-1231 in runs e1, e5 and e6, so the first method holds the other wires
-in a scratch session (eco/eco1/route.tcl): it is read from the edited DEF,
-every other net's wiring becomes special wiring, which the routers leave
-as it is, and only the changed nets are routed. Their wiring is then
-written into the edited database by the wire encoder (eco/eco1/splice.py,
-eco/eco1/finish.tcl); a DEF read back instead lost the netlist's hierarchy,
-and with it 2,002 lines of the final report's extraction. The attempts
-are listed below, all on run d3's database.
+DRT-1231 in runs e1, e5 and e6. The attempts of this ECO are listed below;
+x1 to x7 worked on run d3's own database, and x8 on run k1's edited
+database.
 
 =====  ====================================================  ==========================================
 Run    Change                                                Result
 =====  ====================================================  ==========================================
-x1     Held wires; new cells at the mean of their pins,      38 violations left in the stubborn
-       legalized with every other cell locked                iterations, stopped: held M2 wires over
-                                                             45 of the 48 new cells (144 nets over
-                                                             them), so their pins had no access
+x1     Held wires: a scratch session from the edited DEF,    38 violations left in the stubborn
+       every other net as special wiring; new cells at the   iterations, stopped: held M2 wires over
+       mean of their pins, legalized with every other cell   45 of the 48 new cells (144 nets over
+       locked                                                them), so their pins had no access
 x2     New cells in the free site under the fewest held      81 violations left, stopped; 97 markers
        M2 wires (24 shapes left), and the nets of those      were on the long tap nets, routed through
        wires routed too                                      full M2 and M3 tracks beside the stores,
@@ -114,45 +109,78 @@ x4     Second round: the three held nets in those            0 violations after 
        violations routed with the changed nets               nets; the sign-off routing check then
                                                              found 59 corner-spacing and end-of-line
                                                              markers against held wires, and the DRC
-                                                             deck 11 corner-to-corner ones
+                                                             deck 11 corner-to-corner ones (run k1
+                                                             with this method: 55 and 15, sign-off
+                                                             run se2)
 x5     Detailed routing on the spliced database, to          Stopped: with the frozen guides still in
        mend those markers                                    the database it routed every net again
                                                              (track assignment of 364,817 wires)
 x6     In place, with every net's guides removed so that     1,048 violations after the first
-       only the changed nets get guides                      iteration (537 held-wire), stopped for
-                                                             time
+       only the changed nets get guides                      iteration, stopped for time
+x7     As x6, 8 threads, 1.871 um gcells                     507 after the first pass and 206 after
+                                                             the second, 140 of them between the
+                                                             clock roots' frozen wires and the supply
+                                                             rails under the roots' non-default rule;
+                                                             stopped
+x8     As x7, with the held nets' non-default rules off      0 violations after six passes (401, 26,
+       for the session, on run k1's edited database (the     20, 6, 6, 0), 10 minutes of detailed
+       25 nets over new cells routed again)                  routing; no held net's shapes changed
+k2     x8's script as the ECO stage (commit 987e23f) in      As x8; sign-off (se3, se4): routing and
+       run k1's clone                                        DRC clean, nothing left under their
+                                                             pending rows, but ``nets_rerouted`` 196
+                                                             of at most 180: the 51 clock roots came
+                                                             back without their rule marks
+x9     The rules kept on the nets, their spacing the         0 violations after six passes (401, 30,
+       layers' own for the session                           12, 6, 6, 0); the 51 roots' shapes
+                                                             unchanged, but their via paths' TAPER
+                                                             marks differ from the frozen DEF
+x10    As x9, each rooted net's frozen wire kept in a copy   0 violations (as x9); the DEF's NETS
+       and put back when its shapes are unchanged            differ from run d3's in the 145 routed
+                                                             nets only (89 changed, 56 new)
 =====  ====================================================  ==========================================
 
-The detailed router checks corner spacing against routed shapes but not
-against special wiring, so the held-wire method cannot see those markers,
-and routing in place (x6) did not converge in the time left. The ECO stage
-keeps the method of x4, with the first round stopped after 8 iterations
-and the second routing the held nets of its violations. The markers that
-it leaves are the stage's open item.
+Why x6 did not converge: the detailed router reads the held nets' wires
+back from the database as routed, and its checker then reads false
+markers on them with the frozen design's 0.57 um gcells. ``drt::check_drc``
+over a 20 x 30 um window of run d3's final database read 15 markers
+(minimum width, end-of-line keep-out and spacing on single nets) with
+the 0.57 um gcells and one with 1.871 um gcells; run d3 has none at
+sign-off. The router would have routed every net in a marker again. The
+special wiring of x1 to x4 left markers for a different reason: the
+held nets were clean, but the router's checks against special wiring
+missed corner spacing and end-of-line keep-out that the sign-off check,
+reading every net as routed, finds.
 
-The stage of run k1 logged the two rounds below (6_eco1_route1.log,
-6_eco1_route2.log and the stage's own lines).
+The ECO stage (eco/eco1/route.tcl) routes as x10. It removes every
+guide, so that the global router routes only the nets without wires (145)
+and the held nets keep none; the detailed router's first three passes
+then route only those nets, and later passes move a held net only when a
+violation involves it. For the session, the gcells are 1.871 um
+(``BME_ECO_GCELL``) and the clock roots' non-default rules have the
+layers' own spacing; both are put back before the database is written,
+and so are the roots' frozen wires where the router left their shapes.
+The held nets' wires are compared shape by shape before and after, and
+the stage lists those that changed (none). A violation or an antenna
+fails the stage.
+
+The stage of run k2 (run k1's clone at commit 987e23f) logged the lines
+below (6_eco1_edit.log, 6_eco1_route.log).
 
 ::
 
     ECO 1: new cells placed, 29 held M2 shapes of 25 nets over them
     ECO 1: 56 cells added, 145 nets to route
-    ECO 1 routing: 81498 nets held as special wiring (1624862 shapes), 145 nets to route
-    [INFO DRT-0199]   Number of violations = 537.   (then 114, 63, 34, 33, 33, 5, 5, 3)
-    ECO 1 routing, round 1: 145 nets routed, 3 violations, 3 held nets in them
-    ECO 1 routing, round 2: 148 nets to route, 3 of them held in round 1
-    [INFO DRT-0199]   Number of violations = 602.   (then down to 0 in iteration 13)
-    ECO 1 routing, round 2: 148 nets routed, 0 violations, 0 held nets in them
-    splice: routing of 148 nets taken from build/eco1/results/asap7/bogra_bme_p4/base/6_eco1_routed.def
-    ECO 1: wiring of 148 nets written into the edited database
+    ECO 1 routing: 794920 guides of the frozen routing removed
+    [INFO GRT-0014] Routed nets: 145
+    ECO 1 routing: gcells of 1871 database units in this session
+    ECO 1 routing: 51 held nets without their non-default rule in this session
+    [INFO DRT-0199]   Number of violations = 401.   (then 26, 20, 6, 6, 0)
+    ECO 1 routing: 145 changed nets routed, 0 held nets' wires changed by the router, 0 violations
     ECO 1: 0 antenna violations after routing
 
-The held nets routed with the changed ones are the 25 whose M2 wires pass
-over a new cell and the three of round 1's violations (panel 3's store,
-beside its signal carry net). Each round's detailed route took about 10
-minutes and 15 GB at 6 threads; the whole stage took 35 minutes from the
-frozen final database to the GDS (01:20 to 01:55), against about 3 hours
-for the frozen design's flow to its repaired final database.
+The nets routed are the 120 changed nets and the 25 held nets whose M2
+wires pass over a new cell. The detailed route took 11 minutes and 18.5
+GB at 8 threads, and the routing step 17 minutes; the edit took one.
 
 4. Accumulator loop
 ===================
