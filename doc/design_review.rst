@@ -200,12 +200,12 @@ E1     A sticky ``STATUS`` flag is not tied    high      The bit belongs to the 
                                                            unchanged                                   reset (verification plan, section
                                                                                                        10)
 E2     Routing only the changed nets in place  high      Routing in place with every guide removed   ECO routing log and record: runs x1
-       stopped on DRT-1231 in runs e1, e5                  (only unrouted nets get guides), new        to x4 (held wires) left 55 markers
-       and e6                                              cells under the fewest held M2 wires and    at sign-off; in place, x8 and k2
-                                                           their nets routed again, 1.871 um gcells    reached 0 violations in six passes
-                                                           and the clock roots' rules at the layers'   with no held net changed; routing
-                                                           spacing for the session                     and DRC checks and ``[frozen]``
-                                                                                                       ``nets_rerouted`` at sign-off
+       stopped on DRT-1231 in runs e1, e5                (only unrouted nets get guides), new        to x4 (held wires) left 55 markers
+       and e6                                            cells under the fewest held M2 wires and    at sign-off; in place, x10 and k4
+                                                         their nets routed again, 1.871 um gcells    reached 0 violations in six passes
+                                                         and the clock roots' rules at the           with no held net's wires changed;
+                                                         layers' spacing for the session             routing and DRC checks pass and
+                                                                                                     ``nets_rerouted`` is 145 (se6)
 E3     Copying the taps' fan-in cones copies   high      Hand edit: each store's two carry nets      trace_nets.py log (each carry net
        the accumulator loop (about 400 cells               traced back from the saturation gates       checked against its add's carry by
        a panel)                                            ahead of ``w_data``, one NAND, one AND      simulation); ``equiv`` against the

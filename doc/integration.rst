@@ -290,3 +290,11 @@ SPEF        The changed nets and their neighbours' coupling
 Liberty     The same pins and arcs; delays from the new extraction
 SDC         The same constraints; the port budgets resolved on the new layout
 ==========  =====================================================================
+
+``make views LEVEL=bogra_bme_p4_eco1`` on run k4, from the sign-off run
+of ``make signoff`` (se7), passed its checks: the LEF against the GDS
+(422 pins on M4, M5 and M9, no XOR area), the four reset feed-through
+arcs in every Liberty, the stand-alone SDC within 0.044 ps of sign-off
+over both modes and three corners (36 comparisons), and the LEF equal to
+the one written from the frozen design's final database. That last check
+was seen to fail on a copy of the LEF with one pin shape moved by 36 nm.

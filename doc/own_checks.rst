@@ -211,7 +211,8 @@ register of panel 1 renamed (63 registers in panel 1).
 8. Hand-off views
 =================
 
-``make views`` ends with three checks of the views that it writes. Each was
+``make views`` ends with three checks of the views that it writes, and a
+fourth for ECO 1. Each was
 seen to fail on a bad copy of its input, made in a scratch folder. The
 views of ``bogra_bme_p4`` are the same set under the level's name
 (``bogra_bme_p4.lef``, ``bogra_bme_p4_SS.lib``, ``bogra_bme_p4_func_SS.sdc``),
@@ -227,6 +228,9 @@ Script                      Checks                                      Seen to 
 ``view_check_sdc.py``       The stand-alone SDC gives the sign-off      An output budget moved by 5 ps
                             run's worst slack within 1 ps, per mode,
                             corner and endpoint kind
+``view-check-lef-frozen``   ECO 1 only (views.mk): the LEF equals,      A copy of the LEF with one pin shape
+                            byte for byte, the LEF written from the     moved by 36 nm
+                            frozen design's final database
 ==========================  ==========================================  ==========================================
 
 9. Floorplan rules

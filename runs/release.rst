@@ -229,24 +229,51 @@ script; none is a flow-stage input of those levels.
 
 Release 1.3 is revision 2 of ``bogra_bme_p4``, ECO 1 (the ``SATURATED``
 bit and ``ID`` version 0x02), made on release 1.1's final database. Its
-layout is that of run k1: a fresh clone with an empty build folder, which
-rebuilt the frozen design with stage digests equal to run d3's and ran
-the ECO stage at commit eded250 (runs/bogra_bme_p4_eco1/record.rst). It is
-not signed off, as listed below.
+layout is that of run k4: ``make signoff LEVEL=bogra_bme_p4_eco1`` at
+commit 55b5df7 in the clone of run k1, which had rebuilt the frozen design
+from an empty build folder with stage digests equal to run d3's; make
+found every frozen stage up to date and ran the ECO stage only
+(runs/bogra_bme_p4_eco1/record.rst).
 
 ==========  ==============================================  ================================================
 Run         Command                                         Verdict
 ==========  ==============================================  ================================================
-se1         ``make signoff LEVEL=bogra_bme_p4_eco1`` in     Own checks PASS, then ``SIGNOFF OPEN``, 28
-            run k1's clone                                  passed, routing and DRC open
-se2         ``signoff run signoff/bogra_bme_p4_eco1.toml    ``SIGNOFF OPEN``, 27 passed, routing and DRC
-            --record``, beside se1                          open (signoff/pending), record written into
-                                                            runs/signoff.csv
+se7         ``make signoff LEVEL=bogra_bme_p4_eco1`` in     Own checks PASS, then ``SIGNOFF PASS
+            run k1's clone (run k4)                         bogra_bme_p4_eco1: 30 passed``
+se6         ``signoff run signoff/bogra_bme_p4_eco1.toml    ``SIGNOFF PASS``, 29 passed, record written
+            --record``, beside se7                          into runs/signoff.csv
+se8         ``signoff run signoff/bogra_bme_p4_eco1.toml    ``SIGNOFF PASS bogra_bme_p4_eco1: 30
+            --release``                                     passed``, release bars
 ==========  ==============================================  ================================================
 
-The release bars (``--release``) and ``make views
-LEVEL=bogra_bme_p4_eco1`` were not run: with routing and DRC open the
-bars cannot be met. Releases 1.0, 1.1 and 1.2 are unchanged: no input of
-their flow stages changed, and run k1 rebuilt release 1.1's database with
-run d3's stage digests and a byte-identical netlist and DEF.
+Earlier layouts of the ECO were not signed off: run k1's held-wire
+routing left routing and DRC open (se1, se2), and run k2's in-place
+routing rewrote the clock roots' rule marks, so that ``nets_rerouted``
+was 196 of at most 180 (se4, se5).
 
+``make views LEVEL=bogra_bme_p4_eco1`` passed its checks on run k4
+(integration notes, section 10): its LEF equals the one written from
+release 1.1's final database byte for byte, and the stand-alone SDC gave
+sign-off's slack within 0.044 ps over 36 comparisons.
+
+Both results of the statement of work hold on the ECO's layout: the
+directed zero-power sweep passed bit-exact against the model on the
+patched RTL and on the final netlist (the bench and gate-level checks of
+se6 and se7), and runs/bogra_bme_p4_eco1/accumulator_loop.txt lists all
+256 accumulator-loop endpoints of run k4 at SS with 5% OCV, the worst at
++160.1 ps.
+
+Releases 1.0, 1.1 and 1.2 are unchanged: no input of their flow stages
+changed, and run k1 rebuilt release 1.1's database with run d3's stage
+digests and a byte-identical netlist and DEF. The shared files that
+changed for ECO 1 since commit 9a21d5a are the Makefile (the ECO level and
+its targets, and the loop report's carry nets), scripts/level.tcl, the
+own checks (accumulator_loop.tcl, clock_tree.tcl, reset_xsim.sh,
+scan_shift_sim.sh, scan_shift_tb.py, utilization.tcl, vt_mix.tcl), the
+views (views.mk, view_liberty.tcl, view_slack.tcl), the picture
+(layout_picture.tcl, picture.mk), scripts/ci.sh and tests/test_model.py.
+None of them is a flow-stage input of ``bogra_bme``, ``bogra_bme_p4`` or
+``bogra_bme_p4_1g1``: a stage digest covers the stage's scripts, design
+files and configuration sections, and these files run only after a
+level's layout or on the model, so the digests of runs c2, d3 and h2
+stand.

@@ -95,6 +95,16 @@ k1 (d3 rebuilt, clean)    4        eco     +6.4        0          +9.4       n/a
 k1, ECO stage             4        eco1    -9.1        -9.1       +9.2       n/a       0      56 cells, 148 nets routed
 se2 (sign-off of k1)      4        eco1    +1.6        0          +9.2       n/a       0      SIGNOFF OPEN, routing and DRC
 se1 (make signoff, k1)    4        eco1    +1.6        0          +9.2       n/a       0      own PASS, SIGNOFF OPEN, 28
+x7 (ECO 1 on d3)          4        eco1    n/a         n/a        n/a        n/a       206    in place, 1.871 um, stopped
+x8 (ECO 1 on k1's edit)   4        eco1    n/a         n/a        n/a        n/a       0      in place, held rules off
+k2, ECO stage (k1 clone)  4        eco1    -8.4        -8.4       n/a        n/a       0      x8 as the stage, 145 nets
+se4 (record of k2)        4        eco1    +2.0        0          +9.2       n/a       0      FAIL: goals (196 nets)
+se5 (make signoff, k2)    4        eco1    +2.0        0          +9.2       n/a       0      own PASS, FAIL: goals
+x9, x10 (on k1's edit)    4        eco1    n/a         n/a        n/a        n/a       0      rules kept, roots put back
+k4, ECO stage (k1 clone)  4        eco1    -8.3        -8.3       n/a        n/a       0      x10 as the stage, 145 nets
+se6 (record of k4)        4        eco1    +2.1        0          +9.2       n/a       0      SIGNOFF PASS, record written
+se7 (make signoff, k4)    4        eco1    +2.1        0          +9.2       n/a       0      own PASS, SIGNOFF PASS, 30
+se8 (release, k4)         4        eco1    +2.1        0          +9.2       n/a       0      SIGNOFF PASS, release bars
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
@@ -126,10 +136,15 @@ four-panel level with the layout of run d3 and sign-off runs sp7 and sp8.
 Release 1.2 is commit 544dcb7, which adds the speed grade with the layout
 of run h2 and sign-off runs sg4 and sg5.
 
-Runs x1 to x6, k1, se1 and se2 are those of ECO 1 on ``bogra_bme_p4``,
-recorded in runs/bogra_bme_p4_eco1/record.rst. x1 to x6 worked on run d3's
-own database; their DRC column is the detailed router's count. Run k1 is a
-fresh clone with an empty build folder that rebuilt the frozen design
-(stage digests equal to d3's) and ran the ECO stage at commit eded250; its
-ECO row is the flow's final report with the flow SDC, and se2's is the
-sign-off command's with the functional SDC.
+Runs x1 to x10, k1, k2, k4 and se1 to se8 (but se3, the timing run of
+repair e3) are those of ECO 1 on ``bogra_bme_p4``, recorded in
+runs/bogra_bme_p4_eco1/record.rst. x1 to x7 worked on run d3's own
+database and x8 to x10 on run k1's edited one; their DRC column is the
+detailed router's count. Run k1 is a fresh clone with an empty build
+folder that rebuilt the frozen design (stage digests equal to d3's) and
+ran the ECO stage at commit eded250; runs k2 and k4 ran the ECO stage
+again in that clone at commits 987e23f and 55b5df7, the frozen stages up
+to date. The ECO stage rows are the flow's final report with the flow
+SDC, whose port budgets count from one register's clock pin (10.3 ps
+later than the functional SDC's mean arrival on run k4), and the sign-off
+rows are the sign-off command's with the functional SDC.

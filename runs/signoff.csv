@@ -52,10 +52,10 @@ bogra_bme_p4_eco1,core_area_um2,24910.8
 bogra_bme_p4_eco1,die_area_um2,26326.4
 bogra_bme_p4_eco1,excepted_endpoints,0
 bogra_bme_p4_eco1,exceptions,2
-bogra_bme_p4_eco1,hold_slack_ns,0.009223
+bogra_bme_p4_eco1,hold_slack_ns,0.009241
 bogra_bme_p4_eco1,period_ns,1
-bogra_bme_p4_eco1,power_mw,86.7528
-bogra_bme_p4_eco1,setup_slack_ns,0.001611
+bogra_bme_p4_eco1,power_mw,86.7524
+bogra_bme_p4_eco1,setup_slack_ns,0.002103
 bogra_bme_p4_eco1,synth_cells,74662
 bogra_bme_p4_eco1,timed_endpoints,44698
-bogra_bme_p4_eco1,wire_length_um,560350
+bogra_bme_p4_eco1,wire_length_um,560278

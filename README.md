@@ -40,12 +40,13 @@ placement and clock tree. The frozen design's RTL, bench and scripts are
 unchanged; the ECO's RTL and bench changes are patches in eco/eco1, which
 make applies to a copy, and its scripts edit, place and route on the
 frozen design's final database (`make eco1 LEVEL=bogra_bme_p4_eco1`). Its
-sign-off configuration is signoff/bogra_bme_p4_eco1.toml and its record
-runs/bogra_bme_p4_eco1/record.rst.
+sign-off configuration is signoff/bogra_bme_p4_eco1.toml, its record
+runs/bogra_bme_p4_eco1/record.rst, and its layout with the 56 new cells
+marked runs/bogra_bme_p4_eco1/layout.png.
 
 Every signed-off layout carries its `ID` version: `bogra_bme` (run c2),
 `bogra_bme_p4` revision 1 (run d3) and `bogra_bme_p4_1g1` (run h2) read
-0x01, and `bogra_bme_p4` revision 2 (ECO 1) reads 0x02.
+0x01, and `bogra_bme_p4` revision 2 (ECO 1, run k4) reads 0x02.
 
 ![Final layout of run d3, bogra_bme_p4](runs/bogra_bme_p4/layout.png)
 
@@ -91,10 +92,11 @@ passed its checks. Releases 1.0 and 1.1 are unchanged (their stage
 digests equal the stamps of runs c2 and d3). runs/release.rst section 6
 records it.
 
-Release 1.3 is ECO 1, revision 2 of `bogra_bme_p4`, from the layout of
-run k1; it is not signed off (routing and DRC open, see Status), and its
-release bars were not run. Its sources are unchanged since commit
-eded250, at which run k1 ran the ECO stage.
+Release 1.3 is ECO 1, revision 2 of `bogra_bme_p4` (the `SATURATED`
+bit of `RESULT_SWEEP` and `ID` version 0x02), from the layout of run k4
+and sign-off runs se6, se7 and se8 (runs/release.rst section 7). Its
+sources are those of commit 55b5df7, at which run k4 ran the ECO stage;
+later commits change records and documents only.
 
 ## Targets and results
 
@@ -146,26 +148,26 @@ derivative, runs/bogra_bme_p4_1g1/ for the speed grade).
 
 ## Status
 
-ECO 1 (revision 2 of `bogra_bme_p4`) is not signed off. Run k1 rebuilt the
-frozen design from a fresh clone with an empty build folder (stage
-digests equal to run d3's) and ran the ECO stage; sign-off run se2
-(`signoff run signoff/bogra_bme_p4_eco1.toml --record`) gave `SIGNOFF OPEN
-bogra_bme_p4_eco1: 27 passed; open: routing, drc`, and `make signoff
-LEVEL=bogra_bme_p4_eco1` in the same clone (run se1: own checks PASS)
-gave `SIGNOFF OPEN`, 28 passed, with `equiv`, `frozen`,
-timing, bench, gate-level, coverage and mutant checks passed. The routing
-of the changed nets with every other wire held leaves 55 corner-spacing
-and end-of-line markers against held wires, and the kit's deck 15
-corner-to-corner errors; the detailed router does not check corner
-spacing against held special wiring. Three routing methods and two
-repairs were tried (runs x1 to x6); the misses stand in signoff/pending
-and the runs in runs/bogra_bme_p4_eco1/record.rst. Figures of se2: setup
-+1.6 ps func SS (`core_rst_n` into read data bit 16), hold +9.2 ps FF,
-56 cells added, 148 nets rerouted, IR 0.93%, 86.8 mW, accumulator loop
-+171.5 ps over 256 endpoints (runs/bogra_bme_p4_eco1/accumulator_loop.txt),
-throughput 2.0000 and latency 153 on the patched bench. The views of
-revision 2 were not built yet.
-
+ECO 1 (revision 2 of `bogra_bme_p4`) is signed off on the layout of run
+k4. Run k1 rebuilt the frozen design from a fresh clone with an empty
+build folder (stage digests equal to run d3's); in that clone, run k4
+ran the ECO stage at commit 55b5df7 (`make signoff
+LEVEL=bogra_bme_p4_eco1`, every frozen stage up to date). Its own checks
+passed, and its sign-off step (se7) gave `SIGNOFF PASS bogra_bme_p4_eco1:
+30 passed`; `signoff run signoff/bogra_bme_p4_eco1.toml --record` beside
+it (se6) gave `SIGNOFF PASS`, 29 passed, and wrote its figures into
+runs/signoff.csv; `--release` (se8) gave `SIGNOFF PASS`, 30 passed, with its release
+bars. `make views
+LEVEL=bogra_bme_p4_eco1` passed its checks, and its LEF equals release
+1.1's. The changed nets are routed in place with every other wire held
+(runs x1 to x10 and k1 to k4 in runs/bogra_bme_p4_eco1/record.rst): 145
+nets rerouted, no held net's wires changed, routing and DRC clean.
+Figures of se6: setup +2.1 ps func SS (`core_rst_n` into read data bit
+16), hold +9.2 ps FF, 56 cells added, IR 0.93%, 86.8 mW, accumulator
+loop +160.1 ps over 256 endpoints
+(runs/bogra_bme_p4_eco1/accumulator_loop.txt), throughput 2.0000 and
+latency 153 on the patched bench. The ECO stage in a second fresh clone
+was not run (record, section 7).
 
 All three levels pass the sign-off command and are released (1.0, 1.1
 and 1.2). The speed grade `bogra_bme_p4_1g1` passed it
