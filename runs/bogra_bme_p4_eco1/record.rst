@@ -295,7 +295,7 @@ Hold, shift, FF                   +9.4 ps            +9.2 ps            +9.2 ps
 core_clk insertion max, skew, SS  326.0, 54.0 ps     326.5, 54.5 ps     326.1, 54.1 ps
 Clock skew (sign-off)             49.3 ps            49.7 ps            49.3 ps
 Max slew                          met                met                met
-IR drop, worst rail               0.93%              0.93%              0.93%
+IR drop, VDD and VSS              0.93%, 0.91%       0.93% (worst)      0.93%, 0.91%
 Power, workload                   86.7 mW            86.8 mW            86.8 mW
 Macro power                       68.1 mW            68.1 mW            68.1 mW
 SLVT                              2.74%              2.74%              2.74%
