@@ -45,13 +45,8 @@ LEVEL_PLACE     = flow/bogra_bme_p4_1g1/pins.tcl flow/bogra_bme_p4/panel_regions
                   flow/bogra_bme_p4/reset_sizing.tcl
 LEVEL_ECO       = flow/bogra_bme_p4_1g1/eco.tcl flow/bogra_bme_p4/eco_swap.tcl
 LEVEL_VT        = flow/bogra_bme_p4_1g1/vt.tcl
-else ifeq ($(LEVEL),bogra_bme_p4_eco1)
-WORK_HOME      ?= build/eco1
-FLOW_CONFIGS    = flow/config.mk flow/bogra_bme_p4/config.mk eco/eco1/config.mk
-LEVEL_RTL       = $(sort $(wildcard rtl/bme_*.v)) rtl/p4/bogra_bme_p4.v eco/eco1/rtl.patch
-LEVEL_FLOORPLAN = flow/bogra_bme_p4/floorplan.tcl
 else
-$(error LEVEL is bogra_bme, bogra_bme_p4, bogra_bme_p4_1g1 or bogra_bme_p4_eco1, not $(LEVEL))
+$(error LEVEL is bogra_bme, bogra_bme_p4 or bogra_bme_p4_1g1, not $(LEVEL))
 endif
 LEVEL_SDC ?= flow/bogra_bme_flow.sdc constraints/bogra_bme_func.sdc
 LEVEL_ECO ?= flow/bogra_bme_p4/eco.tcl flow/bogra_bme_p4/eco_swap.tcl
@@ -63,21 +58,12 @@ ifeq ($(LEVEL),bogra_bme)
 LAST_STAGE = final
 else ifeq ($(LEVEL),bogra_bme_p4)
 LAST_STAGE = eco
-else ifeq ($(LEVEL),bogra_bme_p4_eco1)
-LAST_STAGE = eco1
 else
 LAST_STAGE = vt
 endif
 
-# ECO 1 keeps the cell name bogra_bme_p4, under which the flow files its
-# results in the ECO's own work folder.
-ifeq ($(LEVEL),bogra_bme_p4_eco1)
-RESULTS = $(WORK_HOME)/results/asap7/bogra_bme_p4/$(FLOW_VARIANT)
-REPORTS = $(WORK_HOME)/reports/asap7/bogra_bme_p4/$(FLOW_VARIANT)
-else
 RESULTS = $(WORK_HOME)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
-endif
-REPORTS ?= $(WORK_HOME)/reports/asap7/$(LEVEL)/$(FLOW_VARIANT)
+REPORTS = $(WORK_HOME)/reports/asap7/$(LEVEL)/$(FLOW_VARIANT)
 STAMPS  = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
 # ---------------------------------------------------------------------------
@@ -133,14 +119,6 @@ stage = digest=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null; echo '$(6)'; \
 # ---------------------------------------------------------------------------
 .PHONY: synth floorplan place cts route final
 
-# ECO 1 starts from the frozen design's final database, whose stages are
-# those of bogra_bme_p4.
-ifeq ($(LEVEL),bogra_bme_p4_eco1)
-.PHONY: eco
-
-synth floorplan place cts route final eco:
-	@$(MAKE) --no-print-directory $@ LEVEL=bogra_bme_p4
-else
 synth:
 	@$(call stage,synth,,$(SYNTH_INPUTS),$(SYNTH_SECTIONS),$(RESULTS)/1_synth.odb,$(SYNTH_DONT_USE),\
 	  $(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth synth)
@@ -185,7 +163,6 @@ eco: final
 	      cp $(STAMPS)/final.sha $(RESULTS)/6_pre_eco.final.sha; }; } && \
 	  $(ECO_RUNS) \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
-endif
 
 # Routing every net again in the repair stage changes the extracted load,
 # so the speed grade's repaired layout can miss setup again. Its last stage
@@ -204,55 +181,6 @@ vt: eco
 	      cp $(STAMPS)/eco.sha $(RESULTS)/6_pre_vt.eco.sha; }; } && \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(LEVEL_VT) RUN_LOG_NAME_STEM=6_vt && \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
-
-# ---------------------------------------------------------------------------
-# ECO 1
-# ---------------------------------------------------------------------------
-# The RTL and bench of bogra_bme_p4 stay as frozen. Their copies under
-# build/eco1/src take the ECO's patches, and the ECO's design file and
-# synthesis read the copies. The copy is made again at every call.
-ECO_DIR     = eco/eco1
-ECO_SOURCES = build/eco1/src
-ECO_PATCHES = $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/tb.patch)
-
-.PHONY: eco1-sources eco1-synth eco1
-
-eco1-sources:
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/rtl/p4 $(ECO_SOURCES)/tb
-	cp rtl/bme_*.v $(ECO_SOURCES)/rtl/ && cp rtl/p4/bogra_bme_p4.v $(ECO_SOURCES)/rtl/p4/
-	cp tb/bogra_bme_tb.sv $(ECO_SOURCES)/tb/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; done
-
-ifeq ($(LEVEL),bogra_bme_p4_eco1)
-FROZEN_WORK    = build/flow_p4
-FROZEN_RESULTS = $(FROZEN_WORK)/results/asap7/bogra_bme_p4/$(FLOW_VARIANT)
-ECO_INPUTS     = $(sort $(wildcard $(ECO_DIR)/*.tcl $(ECO_DIR)/*.py))
-ECO_SECTIONS   = $(FINAL_SECTIONS)|Engineering change
-
-# The patched RTL, synthesized with the frozen design's settings
-eco1-synth:
-	@$(MAKE) --no-print-directory eco1-sources
-	@$(call stage,eco1_synth,,$(SYNTH_INPUTS),$(SYNTH_SECTIONS),$(RESULTS)/1_synth.odb,$(SYNTH_DONT_USE),\
-	  $(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth synth)
-
-# The ECO on the frozen design's final database: the netlist edit and
-# placement (edit.tcl), then routing of the changed nets in the edited
-# database with every other wire read as routed, its checks and the fill
-# (route.tcl). The final report and GDS follow as in the flow. Its stamp
-# follows the frozen repair stage's stamp, so a rebuilt frozen design with
-# other inputs makes it run again.
-ECO_RUN = BME_FROZEN_RESULTS=$(FROZEN_RESULTS) $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run
-
-eco1: eco eco1-synth
-	@mkdir -p $(STAMPS) && cp $(FROZEN_WORK)/stamps/$(FLOW_VARIANT)/eco.sha $(STAMPS)/frozen.sha
-	@$(call stage,eco1,frozen,$(ECO_INPUTS),$(ECO_SECTIONS),$(RESULTS)/6_final.gds,$(FLOW_DONT_USE),\
-	  mkdir -p $(RESULTS) && \
-	  for file in odb sdc; do cp $(FROZEN_RESULTS)/6_final.$$file $(RESULTS)/6_frozen.$$file || exit 1; done && \
-	  cp $(FROZEN_RESULTS)/2_floorplan.odb $(RESULTS)/ && \
-	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/edit.tcl RUN_LOG_NAME_STEM=6_eco1_edit && \
-	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=6_eco1_route && \
-	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
-endif
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -315,11 +243,8 @@ check-vt: $(LAST_STAGE)
 check-utilization: $(LAST_STAGE)
 	BME_ODB=$(RESULTS)/6_final.odb BME_START_ODB=$(RESULTS)/2_floorplan.odb $(CHECK_OPENROAD) scripts/utilization.tcl
 
-# ECO 1's loop report also lists the carry nets that its taps load.
-LOOP_CARRY = $(if $(filter bogra_bme_p4_eco1,$(LEVEL)),BME_CARRY_NETS=$(RESULTS)/eco1_edit_points.txt)
-
 check-loop: $(LAST_STAGE)
-	$(LOOP_CARRY) BME_ODB=$(RESULTS)/6_final.odb BME_SPEF=$(RESULTS)/6_final.spef $(CHECK_OPENROAD) scripts/accumulator_loop.tcl
+	BME_ODB=$(RESULTS)/6_final.odb BME_SPEF=$(RESULTS)/6_final.spef $(CHECK_OPENROAD) scripts/accumulator_loop.tcl
 
 check-select: floorplan
 	BME_ODB=$(RESULTS)/2_floorplan.odb $(CHECK_OPENROAD) scripts/select_tree.tcl
@@ -345,7 +270,7 @@ loop-report: $(LAST_STAGE)
 	{ echo "Generated by scripts/accumulator_loop.tcl (make loop-report) on $(LOOP_RUN):"; \
 	  echo "every stage W endpoint at SS, extracted SPEF, func SDC with 5% OCV and 30 ps uncertainty."; \
 	  echo; \
-	  $(LOOP_CARRY) BME_ODB=$(RESULTS)/6_final.odb BME_SPEF=$(RESULTS)/6_final.spef $(CHECK_OPENROAD) scripts/accumulator_loop.tcl \
+	  BME_ODB=$(RESULTS)/6_final.odb BME_SPEF=$(RESULTS)/6_final.spef $(CHECK_OPENROAD) scripts/accumulator_loop.tcl \
 	    | sed -n '/^stage W registers/,$$p'; } > $(LOOP_REPORT)
 	tail -1 $(LOOP_REPORT) | grep -q 'accumulator_loop: PASS'
 

@@ -52,18 +52,11 @@ level_checks() {
 
 # ECO 1 on bogra_bme_p4: its patches must apply to a copy of the frozen
 # RTL and bench, and its lock, design and bench checks run on the copy.
-eco_checks() {
-  run_check eco1_sources make eco1-sources LEVEL=bogra_bme_p4_eco1
-  run_check function_eco1 signoff run signoff/bogra_bme_p4_eco1.toml -j "$jobs" \
-    --only lock,design,bench --out build/signoff/ci_function_eco1
-}
-
 level_checks bogra_bme        ""      lock,design,bench,coverage,mutants > build/ci/level.out     2>&1 &
 level_checks bogra_bme_p4     _p4     lock,design,bench,coverage,mutants > build/ci/level_p4.out  2>&1 &
 level_checks bogra_bme_p4_1g1 _p4_1g1 lock,design                        > build/ci/level_1g1.out 2>&1 &
-eco_checks                                                               > build/ci/eco1.out      2>&1 &
 wait
-cat build/ci/level.out build/ci/level_p4.out build/ci/level_1g1.out build/ci/eco1.out
+cat build/ci/level.out build/ci/level_p4.out build/ci/level_1g1.out
 
 # ---------------------------------------------------------------------------
 # Placed levels: floorplan rules and early sign-off
@@ -79,7 +72,7 @@ done
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
-expected=17
+expected=15
 passed=$(grep -l '^pass$' build/ci/*.status 2>/dev/null | wc -l)
 failures=$(grep -l '^fail$' build/ci/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
 failed=$(( expected - passed ))

@@ -20,12 +20,8 @@ switch -- $level {
     set work_home   build/flow_p4_1g1
     set config_file flow/bogra_bme_p4_1g1/config.mk
   }
-  bogra_bme_p4_eco1 {
-    set work_home   build/eco1
-    set config_file eco/eco1/config.mk
-  }
   default {
-    puts "level: FAIL (BME_LEVEL is bogra_bme, bogra_bme_p4, bogra_bme_p4_1g1 or bogra_bme_p4_eco1, not '$level')"
+    puts "level: FAIL (BME_LEVEL is bogra_bme, bogra_bme_p4 or bogra_bme_p4_1g1, not '$level')"
     exit 1
   }
 }
@@ -36,6 +32,5 @@ set func_sdc [expr {$level eq "bogra_bme_p4_1g1" ? "constraints/bogra_bme_p4_1g1
 if {[info exists ::env(BME_CONFIG)]} {
   set config_file $::env(BME_CONFIG)
 }
-# ECO 1 is a revision of bogra_bme_p4 and keeps its cell name
-set design [expr {$level eq "bogra_bme_p4_eco1" ? "bogra_bme_p4" : $level}]
+set design $level
 set results $work_home/results/asap7/$design/base

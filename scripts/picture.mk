@@ -11,9 +11,7 @@
 PICTURE       ?= runs$(LEVEL_FOLDER)/layout.png
 PICTURE_STAGE ?= 6_final
 
-# ECO 1's picture marks the cells that the ECO added.
-PICTURE_MARK    = $(if $(filter bogra_bme_p4_eco1,$(LEVEL)),BME_MARK=$(RESULTS)/eco1_new_cells.txt)
-PICTURE_COMMAND = $(PICTURE_MARK) BME_LEVEL=$(LEVEL) BME_ODB=$(RESULTS)/$(PICTURE_STAGE).odb BME_PICTURE=$(PICTURE) \
+PICTURE_COMMAND = BME_LEVEL=$(LEVEL) BME_ODB=$(RESULTS)/$(PICTURE_STAGE).odb BME_PICTURE=$(PICTURE) \
   QT_QPA_PLATFORM=offscreen openroad -no_init -threads 2 -exit scripts/layout_picture.tcl
 
 # The final database of a level with a repair stage is that stage's result.

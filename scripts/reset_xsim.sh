@@ -17,12 +17,9 @@ case $level in
   bogra_bme)    work_home=build/flow ;;
   bogra_bme_p4) work_home=build/flow_p4 ;;
   bogra_bme_p4_1g1) work_home=build/flow_p4_1g1 ;;
-  bogra_bme_p4_eco1) work_home=build/eco1 ;;
-  *)            fail "BME_LEVEL is bogra_bme, bogra_bme_p4, bogra_bme_p4_1g1 or bogra_bme_p4_eco1, not '$level'" ;;
+  *)            fail "BME_LEVEL is bogra_bme, bogra_bme_p4 or bogra_bme_p4_1g1, not '$level'" ;;
 esac
-# ECO 1 is a revision of bogra_bme_p4 and keeps its cell name
 design=$level
-[ "$level" = bogra_bme_p4_eco1 ] && design=bogra_bme_p4
 netlist=${1:-${BME_NETLIST:-$work_home/results/asap7/$design/base/6_final.v}}
 work=${BME_CHECK_DIR:-build/checks}/reset_xsim
 core_cycles=${BME_CORE_RESET_CYCLES:-4}
