@@ -113,14 +113,17 @@ core reset may still answer OKAY, in which case it has taken effect.
 
 An AXI reset alone returns the configuration registers to their reset
 values. That clears ``CTRL.ENABLE``, so an open sweep is aborted (section
-4.5). Core-side state is otherwise kept.
+4.5). Core-side state is otherwise kept. A write cut by an AXI reset after
+its address and data were taken may or may not take effect, but never in
+part.
 
 Neither reset alone creates a command across the clock crossing. While
 either reset is asserted, the receiving side of every crossing takes the
 sender's state.
 
 ``desc_ready`` is low in every cycle in which ``core_rst_n`` is low,
-including the first. ``s_axil_awready``, ``s_axil_wready`` and
+including the first. ``irq`` is low from the first ``core_clk`` edge of a
+core reset. ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` are low in every cycle in which ``axi_rst_n`` is low.
 ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the first edge of an
 AXI reset until after it ends. A transfer offered in the first cycle after
@@ -159,8 +162,9 @@ The block holds one descriptor for the burst in flight and accepts one more
 ahead of it. ``desc_ready`` is high only when all of these hold:
 ``core_rst_n`` is high, ``CTRL.ENABLE`` is set, no clear pass is running,
 no descriptor is already waiting, and no ranking is pending (from the
-handshake of a descriptor with ``last`` set until its ranking pass has
-written its last word). A descriptor handshake while ``desc_ready`` is low
+handshake of a descriptor with ``last`` set that closes a sweep, until its
+ranking pass has written its last word). A dropped descriptor with ``last``
+set leaves no ranking pending. A descriptor handshake while ``desc_ready`` is low
 cannot happen, so no descriptor offered during a clear pass, a ranking pass
 or a reset is taken.
 
@@ -185,7 +189,9 @@ A burst starts at the first beat that arrives while the stream is at a burst
 boundary and a descriptor is waiting. The stream is at a boundary after core
 reset and after every beat with ``re_tlast`` set. The waiting descriptor
 then becomes the burst in flight, and that beat has ``k`` = 0. The first
-beat may arrive in the cycle after the descriptor's handshake.
+beat must not arrive before the cycle after the descriptor's handshake. A
+beat in the handshake's cycle finds no descriptor waiting, and is dropped
+with the rest of its burst.
 
 The measured burst ends at the beat with ``re_tlast`` set or at its
 ``length``-th beat, whichever comes first. If ``re_tlast`` comes first,
@@ -248,7 +254,8 @@ conjugate of the unscaled QPSK symbol a + jb. I' and Q' lie in -65,536 to
 -----------------------------------
 
 Each lane sums I' and Q' over a group of ``G`` consecutive NZP elements of
-a burst, where ``G`` is ``GROUP.GROUP_SIZE`` limited to 2 to 48. A group
+a burst, where ``G`` is ``GROUP.GROUP_SIZE`` limited to 2 to 48 (0 and 1
+act as 2, and 49 to 63 as 48). A group
 closes on its ``G``-th element, or at the burst's last measured beat when
 it holds at least one element but fewer than ``G``. Groups never span
 bursts. The group's subband is the subband of its last element, and its
@@ -274,20 +281,38 @@ for every sweep.
 ---------
 
 An abort is caused by clearing ``CTRL.ENABLE`` (also by an AXI reset)
-while a sweep is open or a descriptor is held (waiting, in flight, or taken
-to be dropped with its burst that has not yet ended), or by an accepted descriptor
-with ``first`` set while a sweep is open. The descriptor in flight and the
-one waiting are dropped, and their remaining beats are dropped through the
-next ``re_tlast`` (section 3.3). Measurement still in the pipeline is
-discarded, the sweep is closed, ``ABORTED`` is set, and a clear pass
-starts. No result set is produced.
+while a sweep is open or a descriptor is held (waiting, whether to be
+measured or dropped, or in flight with a measured burst), or by an accepted
+descriptor with ``first`` set while a sweep is open. The descriptor in
+flight and the one waiting are dropped, and their remaining beats are
+dropped through the next ``re_tlast`` (section 3.3). Measurement still in
+the pipeline is discarded, the sweep is closed, ``ABORTED`` is set, and a
+clear pass starts. No result set is produced.
+
+``desc_ready`` is low in the core cycle in which an ``ENABLE`` clear acts
+and after it, so a descriptor offered around the clear is either taken
+before it, and then dropped by the abort with ``DESC_DROPPED``, or not
+taken. An ``ENABLE`` clear aborts the burst in flight when the response of
+its ``CTRL`` write is registered before the edge that takes the burst's
+last beat. Registered at that edge or later, the burst has ended.
 
 4.6 Clear pass
 --------------
 
-A clear pass writes zero to every word of every accumulator store. It runs
-for 128 cycles after each core reset and after each abort, while
-``desc_ready`` is low and ``STATUS.CLEARING`` is set.
+A clear pass writes zero to every word of every accumulator store. It
+starts after each core reset and after each abort, and writes its 128
+words before ``desc_ready`` is next sampled high, at the ``core_clk`` edge
+listed below. Until that edge ``desc_ready`` stays low and
+``STATUS.CLEARING`` stays set.
+
+==========================================  ================================================  ======
+Cause                                       Edges counted from                                Edge
+==========================================  ================================================  ======
+Core reset                                  The last edge that samples ``core_rst_n`` low     141st
+Abort by a descriptor with ``first`` set    Its handshake                                     142nd
+Abort by a ``CTRL`` write that clears       The edge that registers the write's response,     143rd
+``ENABLE``                                  with ``ENABLE`` set again by then
+==========================================  ================================================  ======
 
 4.7 Ranking and results
 -----------------------
@@ -306,9 +331,10 @@ writes zero to every word, so the stores start the next sweep at zero.
 
 Results are ready 153 to 158 core cycles after the sweep's last measured
 beat, within the specification's limit of 300, at the edges given in
-section 4.8. At that point the new set is loaded into the result registers
-of every panel at once, ``RESULT_SWEEP`` takes the sweep's number, and
-``DONE`` is set. The set is then held, whatever later sweeps do, until
+section 4.8. ``DONE`` is set, ``RESULT_SWEEP`` takes the sweep's number and
+``SWEEP_COUNT`` counts the sweep one edge before the result window of
+every panel holds the new set, so a read issued after a ``STATUS`` read
+with ``DONE`` set always sees the new set. The set is then held, whatever later sweeps do, until
 firmware writes 1 to ``STATUS.DONE``. A sweep that finishes while a set is
 held is dropped, ``SWEEP_COUNT`` still counts it, and ``OVERRUN`` is set.
 If the write of 1 to ``STATUS.DONE`` takes effect in the same core cycle
@@ -334,15 +360,19 @@ Event                       Edge   Condition
 ``desc_ready`` high         152    ``CTRL.ENABLE`` set
 ``irq`` high                153    ``DONE`` enabled in ``IRQ_ENABLE`` and ``irq`` low
                                    before
+Result window holds the     153    As for ``DONE``
+new set
 ==========================  =====  ==================================================
 
 A ``STATUS`` read returns ``DONE`` = 1 when its read data is registered at
-the ``DONE`` edge or later. With the register file idle, the read data is
+the ``DONE`` edge or later. A read whose data is registered at the ``DONE``
+edge sees the new ``DONE``, ``RESULT_SWEEP`` and ``SWEEP_COUNT``, but the
+old result window. With the register file idle, the read data is
 registered at the first AXI edge after the address handshake.
 ``desc_ready`` is low from the handshake of the sweep's last descriptor
 until its edge.
 
-Work still in the lanes at edge 0 delays all three events by the same
+Work still in the lanes at edge 0 delays all four events by the same
 d = max(0, z + 4, s + 5) cycles. Here z is the edge at which the sweep's
 last ZP element is taken, and s the edge at which the beat that closes its
 last group is taken, both counted from edge 0 and so zero or negative. A
@@ -376,7 +406,9 @@ Registers are 32 bits wide at 4-byte aligned addresses. The low two address
 bits are ignored. The register file performs one access at a time. When a
 complete write (address and data) and a read are both waiting in the same
 cycle, the write is performed first. Reads of unmapped addresses return 0
-and writes to them are ignored, both with OKAY. Write strobes apply to
+and writes to them are ignored, both with OKAY. Reserved bits read 0, and
+writes to them are ignored. Writes to read-only registers are ignored with
+OKAY, and core-side ones answer SLVERR during a core reset. Write strobes apply to
 ``CTRL``, ``IRQ_ENABLE``, ``COMB`` and ``GROUP`` byte by byte. Writes to
 ``STATUS`` and to the sequence store window use the whole word.
 
@@ -398,7 +430,9 @@ Offset      Name                Access  Side       Contents
 0x014       ``GROUP``           RW      AXI        5:0 ``GROUP_SIZE``, 27:16 ``SUBBAND_WIDTH``
 0x018       ``SWEEP_COUNT``     RO      core       15:0 sweeps ranked since core reset, wrapping
 0x01C       ``DROP_COUNT``      RO      core       15:0 dropped beats, saturating at 0xFFFF
-0x020       ``RESULT_SWEEP``    RO      core       15:0 ``SWEEP_COUNT`` value of the held set
+0x020       ``RESULT_SWEEP``    RO      core       15:0 ``SWEEP_COUNT`` value of the held set,
+                                                   counting its own sweep (1 for the first
+                                                   sweep after a core reset)
 0x100       result window       RO      core       Section 5.4
 0x400       sequence store      RW      core       Section 5.5
 ==========  ==================  ======  =========  ===================================================
@@ -414,7 +448,10 @@ The flags are sticky and are cleared by writing 1. Each flag is set by its
 event and cleared by core reset. When a write of 1 meets a new event of
 the same flag in the same core cycle, the event wins and the flag stays
 set. ``irq`` is high, one core cycle after the condition, while any flag
-is set whose bit in ``IRQ_ENABLE`` is set.
+is set whose bit in ``IRQ_ENABLE`` is set. A ``STATUS`` write clears its
+flags at the second ``core_clk`` edge after the edge that registers its
+response, and ``irq`` falls one cycle later. A read issued after the
+response sees the write.
 
 =====  ================  ====  =======================================================
 Bit    Name              Type  Set by
@@ -423,7 +460,9 @@ Bit    Name              Type  Set by
                                registers (acknowledge)
 1      ``OVERRUN``       W1C   A sweep finished while a set was held; its results
                                were dropped
-2      ``LENGTH_ERR``    W1C   A burst's ``re_tlast`` disagreed with its ``length``
+2      ``LENGTH_ERR``    W1C   A measured burst's ``re_tlast`` disagreed with its
+                               ``length``. The burst of a dropped descriptor does
+                               not set it, and its beats count in ``DROP_COUNT``
 3      ``BEAT_DROPPED``  W1C   A beat was dropped. Writing 1 also clears
                                ``DROP_COUNT``, unless a beat is dropped in the same
                                cycle, which then counts as 1
@@ -435,12 +474,17 @@ Bit    Name              Type  Set by
 10     ``RANKING``       RO    A ranking is pending or running
 =====  ================  ====  =======================================================
 
+``CLEARING``, ``SWEEP_OPEN`` and ``RANKING`` change within 3 core cycles of
+their events. Their exact edges are free.
+
 5.4 Result window
 -----------------
 
 The window holds, for panel ``p`` and slot ``s``, four words at 0x100 +
 0x40 ``p`` + 0x10 ``s``. Slot 0 is the best beam. The words keep their
-values until the next set is loaded, and read 0 after a core reset.
+values until the next set is loaded, and read 0 after a core reset. At
+three panels, 0x1C0 to 0x1FC are unmapped. 0x200 to 0x3FC are unmapped at
+every level.
 
 =======  ======================================================
 Offset   Contents
@@ -494,8 +538,8 @@ gates the ready outputs. In the shift mode every port has 4 ns outside at
 100 MHz. Every input is driven by a BUFx4 (LVT) and every output carries
 5 fF.
 
-7. Revision 2 of ``bogra_bme_p4`` (ECO 1)
-=========================================
+7. Revision 2 of ``bogra_bme_p4``
+=================================
 
 Revision 2 of the four-panel level ``bogra_bme_p4`` reports whether the
 sweep of the held result set saturated its accumulator words. Everything
@@ -509,7 +553,7 @@ below.
 Offset      Name                Access  Side       Contents
 ==========  ==================  ======  =========  ===================================================
 0x000       ``ID``              RO      AXI        31:16 0x424D, 15:8 version 0x02, 7:0 ``PANELS``
-0x020       ``RESULT_SWEEP``    RO      core       15:0 ``SWEEP_COUNT`` value of the held set,
+0x020       ``RESULT_SWEEP``    RO      core       15:0 as in section 5.2,
                                                    16 ``SATURATED`` of the held set
 ==========  ==================  ======  =========  ===================================================
 

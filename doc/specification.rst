@@ -194,7 +194,11 @@ mixes two sweeps.
 
 The sequencer holds the descriptor in flight and one waiting descriptor,
 the sweep state, the visited-beam mask, and the pass control.
-``desc_ready`` is the AND of a register and ``core_rst_n``.
+``desc_ready`` is the AND of a register and ``core_rst_n``. The register
+samples ``CTRL.ENABLE`` as well as the sequencer's own copy of it, which
+the abort reads, so ``desc_ready`` is already low in the cycle in which an
+``ENABLE`` clear aborts. A descriptor is therefore classified only in the
+run state, and one taken just ahead of the abort is dropped by it.
 
 5. Unit interfaces
 ==================
@@ -632,17 +636,14 @@ scan and reset hooks of ``bogra_bme_p4``, with these differences:
   and 1.32 mW for the sequence store, the figures at 1.0 GHz scaled with
   the clock, since the macros' power is dynamic.
 
-12. Functional ECO 1 on the four-panel level
-============================================
+12. Saturation bit of revision 2
+================================
 
 Revision 2 of ``bogra_bme_p4`` adds the ``SATURATED`` bit of
 ``RESULT_SWEEP`` and ``ID`` version 0x02 (interface specification, section
-7). It is made as an engineering change on release 1.1's routed layout, so
-the cell keeps its pins, outline, placement and clock tree, and its views
-keep their names. The frozen design's RTL, testbench and flow scripts stay
-as released, so that make rebuilds its database unchanged. The change is
-kept in eco/eco1: patches of the RTL and the testbench, which make applies
-to a copy, and the scripts that edit the routed database.
+7). The top parameter ``SATURATION`` selects it: ``bogra_bme_p4`` sets it to
+1, and ``bogra_bme`` and ``bogra_bme_p4_1g1`` leave it at 0, where the
+register file holds no saturation state and reads bit 16 as 0.
 
 12.1 Function
 -------------
@@ -663,7 +664,7 @@ Register                         Clock                   Next value
 ``sat_abort[1:0]``               ``core_clk``            ``ev_aborted``, delayed by one and two cycles
 ``sat_sweep``                    ``core_clk``            0 on ``ev_ranked`` or ``sat_abort[1]``,
                                                          else itself or any tap
-``sat_held``                     ``core_clk``            ``sat_sweep`` when the set is loaded
+``sat_flag``                     ``core_clk``            ``sat_sweep`` when the set is loaded
 ===============================  ======================  ============================================
 
 An update in stage X at cycle c sets its store's tap at c + 1 and the sweep
@@ -684,46 +685,12 @@ after any update in stage X, because ``busy`` includes ``x_valid``, so the
 tap is high for exactly one cycle for each update that saturates and
 never holds a stale 1 while the gate is closed.
 
-12.2 Layout change
-------------------
+12.2 Release 1.3
+----------------
 
-The patched RTL is synthesized with the frozen design's settings, and its
-netlist is the reference for the equivalence proof. The routed database is
-edited by hand from that RTL, not by copying fan-in cones, which would copy
-the 64-bit forwarding mux and both adders of every store. The edit is
-listed below.
-
-- Each store's two carry nets are found in the frozen netlist by tracing
-  back from the saturation gates ahead of ``w_data``. The traced net is
-  checked against the carry out of its add by simulating its cone from the
-  store's registers over 512 random patterns. In every store both are the
-  inverted carries, driven ahead of the buffers that fan the saturation
-  out to the field.
-- Beside each store, a NAND of the two carry nets, an AND with the D net
-  of ``w_valid``, the tap flip-flop and a BUFx6f for the hop of 100 to
-  200 um to the register file.
-- At the register file, the four new flip-flops and their gates, fed from
-  the registers' outputs and from the nets ``ev_aborted``, ``ev_ranked``
-  and ``results_load``, each checked by simulation in the same way.
-- Read data bits 16, 8 and 9 are edited at the read data register's input.
-  The register takes the read mux's value when a read starts in the idle
-  state, so bit 16 takes the held bit on a read of word 0x008 that does
-  not fail in a core reset, and word 0x000 clears bit 8 and sets bit 9.
-  The access state machine is recoded by synthesis, so its idle code is
-  taken from the state that the AXI reset forces. The result window's mux
-  is not touched.
-
-New cells are placed at the mean of the pins that they connect to and
-legalized with every other cell locked. Each new flip-flop takes the clock
-leaf and scan enable of the nearest flip-flop of its group (the store's
-gated clock or the register file's core clock) and is stitched into that
-flip-flop's chain just ahead of it.
-
-The changed nets are routed in the edited database with every other
-net's wires read as routed. Every guide is removed, so that only the nets
-without wires are routed globally, and the detailed router's first passes
-route only those; later passes may move a held net that a violation
-involves, and the stage lists any such net. For the routing session the
-gcells are 1.871 um and the held clock roots' non-default rules take the
-layers' own spacing; both are put back before the database is written.
-The result is checked for antennas and filled.
+Release 1.3 made revision 2 as an engineering change (ECO 1) on release
+1.1's routed layout, with patches of the RTL and testbench and scripts
+that edit, place and route the routed database. They are kept in eco/eco1
+and run at commit 55b5df7. Later layouts of ``bogra_bme_p4`` are built by
+the flow from the RTL with ``SATURATION`` = 1, so the ECO is outside the
+build.
