@@ -38,9 +38,9 @@ run_check p4_top         scripts/gen_p4_top.sh --check
 # The three levels run side by side, each sign-off run on a share of the
 # cores. Placement keeps the flow's thread count, since its result can
 # differ with it and the speed grade's pins are compared with bogra_bme_p4's
-# placement. The speed grade's RTL is bogra_bme_p4's top under another
-# name (p4_top), so its bench, coverage and mutants are those of
-# bogra_bme_p4, and only its lock and design checks run here.
+# placement. The speed grade's top differs from bogra_bme_p4's only in its
+# name and SATURATION = 0 (p4_top), which bogra_bme's runs cover, so its
+# coverage and mutants are left to those two levels and its bench runs here.
 jobs=${CI_JOBS:-5}
 
 level_checks() {
@@ -50,11 +50,9 @@ level_checks() {
   run_check "place$suffix" make place LEVEL="$level"
 }
 
-# ECO 1 on bogra_bme_p4: its patches must apply to a copy of the frozen
-# RTL and bench, and its lock, design and bench checks run on the copy.
 level_checks bogra_bme        ""      lock,design,bench,coverage,mutants > build/ci/level.out     2>&1 &
 level_checks bogra_bme_p4     _p4     lock,design,bench,coverage,mutants > build/ci/level_p4.out  2>&1 &
-level_checks bogra_bme_p4_1g1 _p4_1g1 lock,design                        > build/ci/level_1g1.out 2>&1 &
+level_checks bogra_bme_p4_1g1 _p4_1g1 lock,design,bench                  > build/ci/level_1g1.out 2>&1 &
 wait
 cat build/ci/level.out build/ci/level_p4.out build/ci/level_1g1.out
 
