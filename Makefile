@@ -249,6 +249,23 @@ check-loop: $(LAST_STAGE)
 check-select: floorplan
 	BME_ODB=$(RESULTS)/2_floorplan.odb $(CHECK_OPENROAD) scripts/select_tree.tcl
 
+# The sequencer's abort properties, proved by k-induction on the module
+# alone with every input free (tests/formal). SEQUENCER_RTL selects another
+# version of the file, which must fail.
+SEQUENCER_RTL ?= rtl/bme_scan_sequencer.v
+PROOF_HOME    ?= build/formal/sequencer
+
+.PHONY: proof-sequencer
+
+proof-sequencer:
+	rm -rf $(PROOF_HOME) && mkdir -p $(PROOF_HOME)/src
+	cp tests/formal/sequencer.sby tests/formal/sequencer_props.sv $(PROOF_HOME)/src/
+	cp $(SEQUENCER_RTL) $(PROOF_HOME)/src/bme_scan_sequencer.v
+	(cd $(PROOF_HOME)/src && sby -f -d ../run sequencer.sby) > $(PROOF_HOME)/sby.log 2>&1; \
+	  status=$$?; grep -E 'summary|DONE' $(PROOF_HOME)/sby.log; \
+	  grep -q 'DONE (PASS, rc=0)' $(PROOF_HOME)/sby.log && [ $$status -eq 0 ] \
+	  && echo "proof-sequencer: PASS" || { echo "proof-sequencer: FAIL"; exit 1; }
+
 # Hold repair buffers by endpoint class, on any stage's database after the
 # clock tree (HOLD_ODB=4_cts.odb, 5_1_grt.odb or 6_final.odb).
 HOLD_ODB ?= 6_final.odb

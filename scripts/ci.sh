@@ -31,6 +31,7 @@ run_check() {
 run_check model_selftest python3 tests/test_model.py
 run_check case_files     python3 tests/gen_cases.py --check
 run_check p4_top         scripts/gen_p4_top.sh --check
+run_check proof_sequencer make proof-sequencer
 
 # ---------------------------------------------------------------------------
 # Each level: function, then the flow through placement
@@ -70,7 +71,7 @@ done
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
-expected=15
+expected=16
 passed=$(grep -l '^pass$' build/ci/*.status 2>/dev/null | wc -l)
 failures=$(grep -l '^fail$' build/ci/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
 failed=$(( expected - passed ))
