@@ -31,7 +31,7 @@ WORK_HOME      ?= build/flow_p4
 FLOW_CONFIGS    = flow/config.mk flow/bogra_bme_p4/config.mk
 LEVEL_RTL       = $(sort $(wildcard rtl/bme_*.v)) rtl/p4/bogra_bme_p4.v
 LEVEL_FLOORPLAN = flow/bogra_bme_p4/floorplan.tcl
-LEVEL_PLACE     = flow/bogra_bme_p4/io_placement.tcl flow/bogra_bme_p4/panel_regions.tcl \
+LEVEL_PLACE     = flow/bogra_bme_p4/pins.tcl flow/bogra_bme_p4/panel_regions.tcl \
                   flow/bogra_bme_p4/panel_regions_release.tcl flow/bogra_bme_p4/pre_detail_place.tcl \
                   flow/bogra_bme_p4/reset_sizing.tcl
 else ifeq ($(LEVEL),bogra_bme_p4_1g1)
@@ -40,7 +40,7 @@ FLOW_CONFIGS    = flow/config.mk flow/bogra_bme_p4/config.mk flow/bogra_bme_p4_1
 LEVEL_RTL       = $(sort $(wildcard rtl/bme_*.v)) rtl/p4_1g1/bogra_bme_p4_1g1.v
 LEVEL_SDC       = flow/bogra_bme_p4_1g1/flow.sdc constraints/bogra_bme_p4_1g1_func.sdc
 LEVEL_FLOORPLAN = flow/bogra_bme_p4/floorplan.tcl
-LEVEL_PLACE     = flow/bogra_bme_p4_1g1/pins.tcl flow/bogra_bme_p4/panel_regions.tcl \
+LEVEL_PLACE     = flow/bogra_bme_p4/pins.tcl flow/bogra_bme_p4/panel_regions.tcl \
                   flow/bogra_bme_p4/panel_regions_release.tcl flow/bogra_bme_p4/pre_detail_place.tcl \
                   flow/bogra_bme_p4/reset_sizing.tcl
 LEVEL_ECO       = flow/bogra_bme_p4_1g1/eco.tcl flow/bogra_bme_p4/eco_swap.tcl

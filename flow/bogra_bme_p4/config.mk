@@ -35,7 +35,9 @@ export MACRO_PLACEMENT_TCL    = flow/bogra_bme_p4/floorplan.tcl
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-export PRE_IO_PLACEMENT_TCL   = flow/bogra_bme_p4/io_placement.tcl
+# Every port is fixed where release 1.1 placed it (flow/bogra_bme_p4/
+# pins.tcl), so that later layouts keep its LEF pins.
+export PRE_IO_PLACEMENT_TCL   = flow/bogra_bme_p4/pins.tcl
 
 # Panel fences for the two global placements (flow/bogra_bme_p4/
 # panel_regions.tcl), dropped before legalization. Sizes in um: the band

@@ -32,16 +32,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export REMOVE_ABC_BUFFERS     = 1
 
 # ---------------------------------------------------------------------------
-# Placement
-# ---------------------------------------------------------------------------
-# The speed grade takes bogra_bme_p4's place at the top, and the pin placer
-# orders pins by the placed logic, so its own run put 373 of 422 ports
-# elsewhere. Every port is fixed at bogra_bme_p4's place before the pin
-# placer runs (flow/bogra_bme_p4_1g1/pins.tcl, from that level's placement
-# by scripts/gen_pin_placement.sh).
-export PRE_IO_PLACEMENT_TCL   = flow/bogra_bme_p4_1g1/pins.tcl
-
-# ---------------------------------------------------------------------------
 # Engineering change
 # ---------------------------------------------------------------------------
 # The routed database is repaired for slew, setup and then hold
