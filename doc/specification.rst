@@ -535,7 +535,10 @@ each stripe border and an 8 um column on the west edge left free for the
 stream input registers and the sequencer. The fences are removed before
 legalization, so repair and clock buffers are placed freely. The clocks,
 ``axi_rst_n``, scan and AXI pins stay on the south edge as in section 7.3.
-The power grid is that of section 7.4.
+The power grid is that of section 7.4. Every port is fixed at the place
+that release 1.1's pin placement gave it in these regions, before the pin
+placer runs, so that every later layout of the four-panel levels has the
+same LEF pins.
 
 10.2 Flow differences
 ---------------------
@@ -615,13 +618,11 @@ AXI4-Lite inputs and outputs         900 ps       900 ps       888 ps
 11.3 Flow differences
 ---------------------
 
-The speed grade uses the floorplan, pin regions, power grid, clock tree,
+The speed grade uses the floorplan, pin places, power grid, clock tree,
 scan and reset hooks of ``bogra_bme_p4``, with these differences:
 
 - Every buffer from synthesis is removed before placement, and
   ``repair_design`` buffers high-fanout nets as trees by location.
-- Every port is fixed at the place it has in ``bogra_bme_p4`` before the
-  pin placer runs.
 - The result nets from the rankers to the register file keep the
   default spacing. Twice the minimum spacing on them made the detailed
   router four times slower (run h1), so their slew is repaired on the
