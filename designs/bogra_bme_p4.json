@@ -51,7 +51,8 @@
     "inc": [],
     "defines": {
       "BME_DUT": "bogra_bme_p4",
-      "BME_PANELS": 4
+      "BME_PANELS": 4,
+      "BME_SATURATION": 1
     },
     "data": [
       "tests/cases/p4"

@@ -35,7 +35,9 @@ Run                        Cycles    Checks
 ``framing``                15,089    Bursts of 1 to 3 and 3,168, ``tlast`` early and late, beats
                                      without a descriptor, tail after a core reset
 ``abort``                  35,445    Abort by disable, AXI reset and ``first`` descriptor; disable
-                                     with a held descriptor, during ranking and during the last burst
+                                     with a held descriptor, during ranking and during the last burst;
+                                     disable and AXI reset against a descriptor handshake
+                                     (section 11)
 ``resets``                 92,159    Each reset alone and both together at minimum length, in each
                                      cycle of a crossing transfer, first cycle after each reset;
                                      every core-side register read and written in a core reset
@@ -315,22 +317,22 @@ and mutant checks repeat every run.
 The holding register's bound is an assertion inside the lane combiner,
 checked in every run.
 
-10. ECO 1
-=========
+10. Saturation bit
+==================
 
 Revision 2 of ``bogra_bme_p4`` shows ``SATURATED`` in ``RESULT_SWEEP`` bit
 16 and reads ``ID`` version 0x02 (interface specification, section
-Revision 2 of bogra_bme_p4). The frozen bench and case files stay as they
-are. The ECO's bench is the frozen bench with the patch kept in eco/eco1,
-which ``make eco1-sources`` applies to a copy, and the ECO's design file
-runs the frozen design's twelve runs with it on the patched RTL. The
+Revision 2 of bogra_bme_p4). The level's design file sets the bench define
+``BME_SATURATION``, which turns on the checks below. At ``bogra_bme`` and
+``bogra_bme_p4_1g1`` the bench expects version 0x01 and checks bit 16 of
+every ``RESULT_SWEEP`` read at 0, also after the sweeps that saturate. The
 reference model computes the bit when it is built as revision 2, which
 exists only at four panels. Revision 1 stays the default, so the case
 files are generated as before. The model's self-test covers a clipped and
 a clean sweep, a sweep dropped with ``OVERRUN`` on either side, an abort,
 a core reset and the boundary figures below.
 
-The patch changes the bench as listed below.
+The define changes the bench as listed below.
 
 ====================  ================================================================
 Part                  Change
@@ -342,7 +344,7 @@ Scoreboard            A sweep bit is set by every update whose sum exceeds its f
                       ``RESULT_SWEEP`` in every run compares both with the held set.
 Case files            ``RESULT_SWEEP`` bits 15:0 are compared with the file and bit 16
                       with the scoreboard.
-Stimulus              A lane mask. Lanes outside it carry zero.
+Stimulus              A lane mask, at every level. Lanes outside it carry zero.
 ``results`` run       The directed cases below, after the existing ones.
 ====================  ================================================================
 
@@ -384,43 +386,20 @@ Core reset                           2,170     A clipped set is held and a clipp
                                                the reset, and the next clean set reads 0.
 ===================================  ========  ===================================================
 
-Every run passes on the patched RTL. The sign-off runs were made on the
-working tree with the patches in place, lock, design and bench first,
-then with coverage and mutants, and both pass; sign-off run se2 on ECO 1's
-layout (run k1) passed the bench, gate-level, coverage and mutant checks
-again. Their figures are listed below
-beside those of the frozen design (section 7).
+Every run passes at ``bogra_bme_p4`` (sign-off run v4), and the coverage
+and mutant figures are those of section 11. The bench gives 13 saturated
+sweeps: ``intf_saturation`` (``zp_directed`` run), ``g48_saturation``
+(``arithmetic`` run) and eleven of the directed cases.
 
-=================================  ==================  ==================  ================
-Figure                             Frozen design       ECO 1               Bar
-=================================  ==================  ==================  ================
-Runs passed                        12 of 12            12 of 12
-Core cycles, all runs              568,234             616,526
-Core cycles, ``results`` run                           61,093
-Simulation time                    4.6 s               3.8 s               40 s
-Sweeps timed at the ports          176 of 176          214 of 214
-Sweeps with ``SATURATED`` set                          13
-Lines reached                      98.8% (726 of 735)  98.8% (744 of 753)  90%
-Branches reached                   97.7% (342 of 350)  97.8% (350 of 358)  90%
-Mutants, all modules               29 of 30, 1 proved  29 of 30, 1 proved  85% (26 of 30)
-Mutants, control logic             20 of 20, 1 proved  20 of 20, 1 proved  70% (14 of 20)
-=================================  ==================  ==================  ================
-
-The 13 saturated sweeps are ``intf_saturation`` (``zp_directed`` run),
-``g48_saturation`` (``arithmetic`` run) and eleven of the directed cases.
-Every line and branch of the patch is reached, and those left unreached
-are the ones of section 5. One drawn mutant lies in the patch. It holds
-the sweep bit at 0 and is caught by the ``zp_directed`` run. The survivor
-is the one of section 7.
-
-To show that the checks can fail, the patched bench was also run on the
-frozen RTL and on copies of the patched RTL, each with one fault, as
-listed below. The faulty copies are not kept.
+To show that the checks can fail, they were run at commit 55b5df7, where
+they were a patch of the bench, on revision 1's RTL and on copies of
+revision 2's RTL, each with one fault, as listed below. The faulty copies
+are not kept.
 
 =====================================  ====================  =========================================
 RTL                                    Runs that fail        First failing check
 =====================================  ====================  =========================================
-Frozen RTL (revision 1)                ``zp_directed``,      ``ID`` reads 0x424D0104. ``RESULT_SWEEP``
+Revision 1's RTL                       ``zp_directed``,      ``ID`` reads 0x424D0104. ``RESULT_SWEEP``
                                        ``arithmetic``,       reads 0x00000001 after ``intf_saturation``
                                        ``resets``,           where 0x00010001 is expected, and every
                                        ``results``,          directed case that saturates reads bit
@@ -451,5 +430,147 @@ clipped sweep is not directed, because the acknowledge scan of the
 bit, at most 4 core cycles, cannot be seen at the ports, since the bit is
 only read with a loaded set. The qualification of each store's tap by the
 flush is not shown at the ports either, because the copy without it passed
-every run. The gate-level runs on the ECO's netlists belong to its own
-sign-off and were not made here.
+every run.
+
+11. Abort against a descriptor handshake
+========================================
+
+An ``ENABLE`` clear, by a ``CTRL`` write or an AXI reset, must not let a
+descriptor slip past the abort that it causes. ``desc_ready`` is low in the
+core cycle in which the clear acts, so a descriptor offered around it is
+either taken before it, and then dropped by the abort with
+``DESC_DROPPED``, or not taken (interface specification, sections
+Descriptor acceptance and Abort).
+
+The ``abort`` run ends with a scan of these cases. In each case D1
+(``first``, beam 1, 30 beats) opens a sweep, and while its burst runs,
+``ENABLE`` is cleared at the clear edge. That is the AXI edge that takes
+the address and data of a ``CTRL`` write of 0, or the first edge of an AXI
+reset of two cycles. D2 (beam 2, 20 beats) is offered at the clear edge
+plus an offset, for that edge only, and is withdrawn if it is not taken
+there. Its burst follows D1's either way. ``ENABLE`` is set again during
+the clear pass, 40 cycles after the clear edge (after an AXI reset,
+together with ``COMB`` = 0xFFF and ``GROUP`` = 0x0FFF0002). The offsets of
+the two kinds of clear are listed below. A write clears ``ENABLE`` two core
+edges after its handshake and an AXI reset at its first edge, so the reset
+is scanned two edges lower.
+
+=================  ========  ==================================================
+Clear              Offsets   D2 taken with the mended sequencer
+=================  ========  ==================================================
+``CTRL`` write     -1 to 6   At -1 to 3
+AXI reset          -3 to 4   At -3 to 1
+=================  ========  ==================================================
+
+Each offset is run with the three forms of D2 listed below, 48 cases in
+all.
+
+======================  ======================================================================
+D2                      Steps after the clear pass
+======================  ======================================================================
+``first``, ``last``     None
+``first`` alone         D3 (``last`` alone, beam 3, 20 beats) is sent. It must be taken and
+                        dropped, so ``DESC_DROPPED`` is set again, and 300 cycles after its
+                        burst ``DONE``, ``SWEEP_OPEN`` and ``RANKING`` are clear.
+Neither bit             Its burst comes 330 cycles after D1's last beat, so ``desc_ready``
+                        must return while that burst is still due. After the burst,
+                        ``BEAT_DROPPED`` is set and ``DONE``, ``SWEEP_OPEN`` and ``RANKING``
+                        are clear.
+======================  ======================================================================
+
+Every case also checks the following:
+
+* ``desc_ready`` is low from 5 to 120 cycles after the clear edge. It is
+  next sampled high at the edge that the interface specification gives in
+  section Clear pass, the 142nd after D2's handshake where D2 has ``first``
+  set and was taken, and otherwise the 143rd after the edge that registers
+  the response of the ``CTRL`` write. That section gives no edge for an
+  abort by AXI reset, so there ``desc_ready`` must be back within 300
+  cycles of the clear edge.
+* ``STATUS`` then reads ``ABORTED``, ``DESC_DROPPED`` and
+  ``BEAT_DROPPED`` set and ``DONE``, ``CLEARING``, ``SWEEP_OPEN`` and
+  ``RANKING`` clear, and ``DROP_COUNT`` agrees with the scoreboard.
+* ``SWEEP_COUNT`` at the end of the case equals its value before D1.
+* A sweep of one burst (``first`` and ``last``, 24 beats) then completes,
+  and its result window, flags and result timing are compared with the
+  scoreboard.
+
+A case that fails is followed by a core reset, so that the next case starts
+from a known state. Whether D2 is taken is left to the design, and the run
+prints how many offsets took it. Each kind of clear must give both
+outcomes, or the run fails.
+
+The scoreboard takes a handshake up to 16 cycles after ``ENABLE`` is
+cleared as one that the engine made before it saw the clear. That
+descriptor is dropped by the abort, which sets ``DESC_DROPPED`` and
+``ABORTED``. Where the clear found no sweep open and nothing held, the
+descriptor itself is what the clear aborts. The clear pass of that abort
+does not count against the handshake, and a handshake with ``ENABLE``
+clear later than 16 cycles is an error as before.
+
+To show that the scan can fail, the bench was run on a copy of the RTL with
+the sequencer of commit 98c5e10, which kept ``desc_ready`` high in the
+cycle in which the clear acts, and every other file as it is now, built
+with Verilator as the sign-off tool builds it, with the bench defines of
+``bogra_bme`` and of ``bogra_bme_p4``. At both levels only the ``abort``
+run fails, at one offset of each kind of clear, the first offset that the
+mended sequencer no longer takes. The failing checks are listed below, and
+they are the same at both levels.
+
+======================  ==================  ===================================================
+D2                      Offsets that fail   Failing checks
+======================  ==================  ===================================================
+``first``, ``last``     4 (write),          ``desc_ready`` not back 300 cycles after the clear
+                        2 (AXI reset)       edge. ``STATUS`` 0x438 (``RANKING`` set).
+                                            ``DROP_COUNT`` 14 (write) or 16 (AXI reset)
+                                            against 22 to 37, because D2's burst was measured.
+``first`` alone         4 (write),          ``desc_ready`` back one edge before the 142nd after
+                        2 (AXI reset)       D2's handshake. ``STATUS`` 0x238 (``SWEEP_OPEN``
+                                            set) and ``DROP_COUNT`` as above. After D3,
+                                            ``STATUS`` 0x001 (a result set loaded,
+                                            ``DESC_DROPPED`` clear) and ``SWEEP_COUNT`` one
+                                            higher.
+Neither bit             4 (write),          ``desc_ready`` not back 300 cycles after the clear
+                        2 (AXI reset)       edge
+======================  ==================  ===================================================
+
+With the mended sequencer all twelve runs pass at the three levels. The
+figures are listed below, against the bench before the scan (sign-off runs
+v1 and v2, the latter without the saturation checks of section 10) and
+with it (v3, v4 and v5). Simulation times are the sign-off tool's, on a
+shared machine.
+
+=================================  ==================  ==================  ================
+Figure                             Before              After               Bar
+=================================  ==================  ==================  ================
+``abort`` run, three panels        35,445 cycles,      90,883 cycles,
+                                   0.48 s              0.96 s
+``abort`` run, four panels         36,117 cycles,      96,163 cycles,
+                                   0.78 s              1.45 s
+All runs, ``bogra_bme``            7.4 s               7.1 s               40 s
+All runs, ``bogra_bme_p4``         8.4 s               10.2 s              40 s
+All runs, ``bogra_bme_p4_1g1``                         9.9 s               40 s
+=================================  ==================  ==================  ================
+
+Coverage and mutants were run with the scan in place (sign-off runs v6
+and v7), with the figures below.
+
+=================================  ========================  ========================  ================
+Figure                             ``bogra_bme``             ``bogra_bme_p4``          Bar
+=================================  ========================  ========================  ================
+Lines reached                      98.8% (731 of 740)        98.8% (744 of 753)        90%
+Branches reached                   97.7% (344 of 352)        97.8% (350 of 358)        90%
+Mutants, all modules               28 of 30, 1 proved        29 of 30, 1 proved        85% (26 of 30)
+Mutants, control logic             19 of 20, 1 proved        20 of 20, 1 proved        70% (14 of 20)
+=================================  ========================  ========================  ================
+
+The lines and branches left unreached are those of section 5. The
+survivors are the three of section 6 at three panels and the one of
+section 7 at four panels, and the reasoning given there still holds. No
+mutant of either draw was first caught by the scan.
+
+The scan does not cover a descriptor offered for more than one cycle
+around the clear, a clear while the sweep's last burst runs, or ``ENABLE``
+left clear past the end of the clear pass. The edge at which
+``desc_ready`` returns after an abort by AXI reset is checked only within
+its window, because the interface specification does not give it.
