@@ -37,6 +37,8 @@ File                           Contents
                                extraction rules, so the one file serves every corner.
 ``bogra_bme_<mode>_<c>.sdc``   Stand-alone constraints of the ``func`` and
                                ``shift`` modes at SS, TT and FF
+``asap7_icg_shift.sed``        Edit of the kit's SEQ Liberty for timing in the
+                               ``shift`` mode
 ``signoff/``                   Verdict, report.json, timing reports, IR drop and
                                DRC summaries of the sign-off run
 =============================  ===================================================
@@ -47,9 +49,30 @@ arcs. The stand-alone SDC gives every port budget as a plain number. The
 block's own constraints measure each budget from the mean clock arrival at
 the registers, and in the hand-off SDC that arrival is resolved on the final
 layout and added in, one file for each corner. OpenSTA with the netlist,
-the SPEF and these files gives the sign-off run's worst slack within 1 ps
-(``make views`` checks it). The LEF is checked against the GDS for size,
-pin names, pin layers and pin edges.
+the SPEF, these files and the edited SEQ Liberty below gives the sign-off
+run's worst slack within 1 ps (``make views`` checks it, with the kit's
+files edited by the delivered script). The LEF is checked against the GDS
+for size, pin names, pin layers and pin edges.
+
+Timing in the ``shift`` mode needs an edit of the kit's SEQ Liberty files.
+The kit's clock gate cells (``ICG*``) carry the condition
+``when : "(ENA) + (!ENA * SE)"`` on their ``CLK`` to ``GCLK`` fall arc. With
+``scan_en`` held high, as the ``shift`` constraints hold it, OpenSTA then
+passes no rising edge through a clock gate. Every register behind a gate
+is left untimed, and neither a path report nor ``check_setup`` shows it.
+The sed script ``asap7_icg_shift.sed`` deletes that condition, one line for
+each of the ten clock gate cells of a file. It must be applied to every SEQ
+file that the chip's timing reads, in each flavour and corner, for example:
+
+.. code-block:: sh
+
+   sed -f asap7_icg_shift.sed asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib > asap7sc7p5t_SEQ_LVT_SS_shift.lib
+
+The sign-off command makes the same change in its own copy of the files,
+and the ``func`` mode times the same with either file. On run m1 the kit's
+unedited files left 6,787 of the 8,288 register clock pins without a
+rising edge in the ``shift`` mode, while every worst slack still equalled
+sign-off's within 0.035 ps, so the omission does not show in the slack.
 
 The memory macros have typical timing views only. Every timing figure that
 depends on them is an estimate.
@@ -161,6 +184,11 @@ scan flops hold the inverse of their scan input, so the data seen at a
 chain's output is inverted once per flop. Clock gates are transparent while
 ``scan_en`` is high. The order of the flops within each chain is set after
 the clock tree is built, so it follows the layout and not the RTL.
+
+Shift is supported with both resets held asserted (low) or both held
+inactive (high) for the whole shift, with the functional inputs low. The
+scan shift check simulates both cases on the final netlist. A shift with
+only one of the two resets asserted has not been simulated.
 
 7. Power
 ========

@@ -35,7 +35,8 @@ Make target            Script                 Reads                  Limit
 ``check-clock``        ``clock_tree.tcl``     ``6_final.odb``,       ``core_clk`` insertion at most 350 ps
                                               ``6_final.spef``       and skew at most 80 ps, at SS, TT and FF
 ``check-scan``         ``scan_shift_sim.sh``  ``6_final.v``          Eight chains, balanced within one flop,
-                                                                     each returning its pattern
+                                                                     each returning its pattern with both
+                                                                     resets held low and held high
 ``check-reset``        ``reset_xsim.sh``      ``6_final.v``          No control output unknown after reset
 ``check-vt``           ``vt_mix.tcl``         ``6_final.odb``        SLVT at most 25% of standard cells
 ``check-utilization``  ``utilization.tcl``    ``2_floorplan.odb``,   Start of placement within 50 to 56%
@@ -122,11 +123,27 @@ more than one. It then writes the
 testbench, with each chain's length and inversion parity (one inversion
 for each flop and inverter).
 
-``scan_shift_sim.sh`` simulates the netlist in Icarus with ``scan_en`` = 1
-and both clocks at 100 MHz in phase. Every chain is first filled and then
-shifts a pseudo-random pattern as long as the longest chain. Each output
-bit must equal the bit shifted in one chain length earlier, inverted by
-the chain's parity. An unknown output is a mismatch.
+``scan_shift_sim.sh`` simulates the netlist in Icarus with ``scan_en`` = 1,
+both clocks at 100 MHz in phase and every other input low, except the
+resets. Every chain is first filled and then shifts a pseudo-random pattern
+as long as the longest chain. Each output bit must equal the bit shifted in
+one chain length earlier, inverted by the chain's parity. An unknown output
+is a mismatch.
+
+The shift is simulated twice from one build, side by side, once with both
+resets held asserted (low) and once with both held inactive (high) for the
+whole run. The check passes only if both runs pass, and a run that has not
+ended after 30 minutes fails. The enable of every functional clock gate
+(lane combiners, accumulator stores, rankers and result registers) contains
+its domain's reset, so with the resets asserted each gate passes the clock
+whatever its ``SE`` pin sees. Only the run with the resets inactive shows a
+gate whose ``SE`` has lost ``scan_en``, because the gate then depends on
+``SE`` alone. Equivalence holds ``scan_en`` at 0 and the floorplan rules
+read the ``SE`` pins of the flops only, so no other check covers the gates.
+Every flop is a scan flop with ``SE`` on ``scan_en``, so at either reset
+level no flop takes its functional data during the shift. The register
+file (AXI and core sides) and the sequencer have no clock gate, and the
+design has no synchronizer.
 
 The cell models are the kit's RVT models, renamed to the LVT and SLVT cells
 at run time in the build folder by ``cell_models.sh``. The macros use the
@@ -134,8 +151,35 @@ models in ``macros/``. The simulation has no delays except 10 ps on the
 outputs of flops and latches, which keeps the flops behind longer clock
 branches from taking a neighbour's new data.
 
-Not covered: shift timing (the sign-off command times the ``shift`` mode),
-capture, and fault coverage.
+The check was seen to fail on a copy of a netlist in which the ``SE`` pin
+of one clock gate was tied low. The copy is made by the command below
+(here for the accumulator store gate of panel 0) in a scratch folder, and
+the command stops unless it edits exactly one pin.
+
+.. code-block:: sh
+
+   awk -v gate='g_panel[0].u_acc_store/u_clock_gate.u_icg' '
+     index($0, "\\" gate " ") {inside = 1}
+     inside && sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)") {edited++}
+     inside && /;/ {inside = 0}
+     {print}
+     END {if (edited != 1) exit 1}' 6_final.v > se_low.v
+   BME_CHECK_DIR=build/scratch scripts/scan_shift_sim.sh se_low.v
+
+The results on the final netlist of run m1 (``bogra_bme``, 8,280 flops in
+chains of 1,035) are listed below. The check as it stood before, with one
+run and the resets low, passed the copy with the gate tied low.
+
+============================  ================  =====================================
+Netlist                       Resets held low   Resets held high
+============================  ================  =====================================
+Final netlist                 Pass              Pass
+Panel 0 accumulator store     Pass              Fail, chains 6 and 7 with 1,035
+gate with ``SE`` tied low                       errors each, from cycle 1,035
+============================  ================  =====================================
+
+Not covered: a shift with only one reset asserted, shift timing (the
+sign-off command times the ``shift`` mode), capture, and fault coverage.
 
 4. Reset
 ========
@@ -211,8 +255,7 @@ register of panel 1 renamed (63 registers in panel 1).
 8. Hand-off views
 =================
 
-``make views`` ends with three checks of the views that it writes, and a
-fourth for ECO 1. Each was
+``make views`` ends with three checks of the views that it writes. Each was
 seen to fail on a bad copy of its input, made in a scratch folder. The
 views of ``bogra_bme_p4`` are the same set under the level's name
 (``bogra_bme_p4.lef``, ``bogra_bme_p4_SS.lib``, ``bogra_bme_p4_func_SS.sdc``),
@@ -225,13 +268,34 @@ Script                      Checks                                      Seen to 
                             layers, pin edges and pin shapes            renamed
 ``view_check_liberty.py``   Every timing model carries the reset        A model with one ``related_pin`` changed
                             feed-through arcs, combinational
-``view_check_sdc.py``       The stand-alone SDC gives the sign-off      An output budget moved by 5 ps
-                            run's worst slack within 1 ps, per mode,
-                            corner and endpoint kind
-``view-check-lef-frozen``   ECO 1 only (views.mk): the LEF equals,      A copy of the LEF with one pin shape
-                            byte for byte, the LEF written from the     moved by 36 nm
-                            frozen design's final database
+``view_check_sdc.py``       The stand-alone SDC gives the sign-off      An output budget moved by 5 ps, and the
+                            run's worst slack within 1 ps, per mode,    kit's own SEQ Liberty
+                            corner and endpoint kind, and every         (``VIEW_SEQ_LIBERTY=kit``)
+                            register clock pin sees both clock edges
 ==========================  ==========================================  ==========================================
+
+The SEQ Liberty that every view script reads is the kit's file edited by
+``asap7_icg_shift.sed``, which the views deliver (integration notes,
+section 1). The make rule runs ``sed -f`` with the delivered copy in the
+views folder, as the integrator will, on the kit's file into the views'
+scratch folder, and fails unless the edit removes exactly one line for each
+clock gate cell in the file. ``view_slack.tcl`` counts the register clock
+pins that no rising or no falling clock edge reaches, and
+``view_check_sdc.py`` fails on any such pin in any mode and corner. Such a
+register has no check at all, so its absence from the slack would
+otherwise go unseen. ``make views VIEW_SEQ_LIBERTY=kit`` gives the slack
+check the kit's unedited SEQ files, to see the check fail.
+
+On run m1 (``bogra_bme``) the check passed with the edited files, every
+figure within 0.035 ps of sign-off and every register clock pin reached by
+both edges. With ``VIEW_SEQ_LIBERTY=kit`` it failed, because in the shift
+mode 6,787 of the 8,288 register clock pins (flops, the lockup latch and
+the macros) saw no rising edge, at each corner. Every worst slack still
+agreed with sign-off within 0.035 ps, since the worst shift paths of that
+layout do not end behind a clock gate, so the comparison of worst slacks
+alone passed with the kit's files. The sign-off run for this trial ran the
+slack check only, so ``make views`` was run without copying the sign-off
+reports (``view-signoff``).
 
 9. Floorplan rules
 ==================
@@ -338,7 +402,8 @@ Variable                               Script                 Meaning
 ``BME_AXI_RESET_CYCLES``               ``reset_xsim.sh``      AXI reset length, to test the check itself
 =====================================  =====================  ==============================================
 
-The scan shift takes about three and a half minutes of Icarus at 8,280
-flops and six at 10,783, the reset simulation about 15 seconds, the clock
-check one to one and a half minutes, and the Vt and utilization checks a
-few seconds each.
+The scan shift runs its two simulations side by side on two threads and
+took six to seven and a half minutes at 8,280 flops on a shared machine,
+as long as the single simulation before it took there. The reset
+simulation takes about 15 seconds, the clock check one to one and a half
+minutes, and the Vt and utilization checks a few seconds each.

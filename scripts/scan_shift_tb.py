@@ -278,6 +278,7 @@ def write_testbench(path, netlist, top, ports, chains, seed):
     add("  integer errors [0:CHAINS-1];")
     add("  integer first  [0:CHAINS-1];")
     add("  integer cycle, chain, failed;")
+    add("  integer reset_level;")
     add("  reg [31:0] state;")
     add("")
     add("  // Chains as traced from the netlist")
@@ -296,12 +297,20 @@ def write_testbench(path, netlist, top, ports, chains, seed):
     add("    end")
     add("  end")
     add("")
-    add("  // Shift: scan_in changes at the falling edge, scan_out is read just before it")
+    add("  // Shift: scan_in changes at the falling edge, scan_out is read just before it.")
+    add("  // Both resets stay at +reset_level throughout.")
     add("  initial begin")
+    add("    if (!$value$plusargs(\"reset_level=%d\", reset_level) || (reset_level != 0 && reset_level != 1)) begin")
+    add("      $display(\"SHIFT FAIL (give +reset_level=0 or +reset_level=1)\");")
+    add("      $finish;")
+    add("    end")
+    add("    $display(\"resets held at %0d (%0s)\", reset_level, reset_level ? \"inactive\" : \"asserted\");")
     for name, (direction, width) in sorted(ports.items()):
-        if direction == "input" and name not in ("core_clk", "axi_clk"):
+        if direction == "input" and name not in ("core_clk", "axi_clk", "scan_en", "core_rst_n", "axi_rst_n"):
             add(f"    {name} = 0;")
-    add("    scan_en = 1'b1;")
+    add("    scan_en    = 1'b1;")
+    add("    core_rst_n = reset_level;")
+    add("    axi_rst_n  = reset_level;")
     add(f"    state = 32'd{seed};")
     add("    failed = 0;")
     add("    for (chain = 0; chain < CHAINS; chain = chain + 1) begin")
@@ -353,7 +362,6 @@ def main():
     parser.add_argument("--top", help="module name that the netlist must hold")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--seed", type=int, default=0x5EED1)
-    parser.add_argument("--spread", type=int, default=1, help="largest difference of chain lengths, in flops")
     options = parser.parse_args()
 
     try:
@@ -362,7 +370,7 @@ def main():
         if options.top and top != options.top:
             raise NetlistError(f"the netlist holds {top}, not {options.top}")
 
-        for port in ("core_clk", "axi_clk", "scan_en", "scan_in", "scan_out"):
+        for port in ("core_clk", "axi_clk", "core_rst_n", "axi_rst_n", "scan_en", "scan_in", "scan_out"):
             if port not in ports:
                 raise NetlistError(f"{top} has no port {port}")
         for port in ("scan_in", "scan_out"):
@@ -392,8 +400,8 @@ def main():
         print(f"scan flops {len(scan_flops)}, chained {len(chained)}, lengths {min(lengths)} to {max(lengths)}")
         if len(chained) != len(scan_flops):
             raise NetlistError(f"{len(scan_flops) - len(chained)} scan flops are on no chain")
-        if max(lengths) - min(lengths) > options.spread:
-            raise NetlistError(f"chains differ by {max(lengths) - min(lengths)} flops, more than {options.spread}")
+        if max(lengths) - min(lengths) > 1:
+            raise NetlistError(f"chains differ by {max(lengths) - min(lengths)} flops, more than one")
     except (NetlistError, OSError) as error:
         print(f"scan_shift_tb: {error}")
         return 1

@@ -63,6 +63,7 @@ for log in arguments.logs:
         failures.append(log)
         continue
     slack = None
+    unclocked = None
     for line in lines:
         match = re.match(r"view_slack: (\S+) (\S+) setup (.*)$", line.strip())
         if match:
@@ -72,8 +73,15 @@ for log in arguments.logs:
         match = re.match(r"view_slack: (\S+) (\S+) unannotated (\d+)$", line.strip())
         if match:
             print(f"view_check_sdc: {match.group(1)} {match.group(2)}: {match.group(3)} drivers without parasitics")
-    if slack is None:
-        print(f"view_check_sdc: {log} holds no slack line")
+        match = re.match(r"view_slack: (\S+) (\S+) unclocked (\d+)(.*)$", line.strip())
+        if match:
+            unclocked = int(match.group(3))
+            if unclocked:
+                print(f"view_check_sdc: {match.group(1)} {match.group(2)}: {unclocked} register clock pins"
+                      f" without a rising or falling clock edge, for example{match.group(4)}")
+                failures.append(f"{match.group(1)} {match.group(2)} unclocked")
+    if slack is None or unclocked is None:
+        print(f"view_check_sdc: {log} holds no {'slack' if slack is None else 'unclocked'} line")
         failures.append(log)
         continue
 

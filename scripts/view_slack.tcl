@@ -31,6 +31,22 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 
 # ---------------------------------------------------------------------------
+# Registers without a clock
+# ---------------------------------------------------------------------------
+# A register whose clock pin sees no rising or no falling edge has no check,
+# so no slack shows it.
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e30} {
+      lappend unclocked [get_full_name $pin]
+      break
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Worst slack
 # ---------------------------------------------------------------------------
 # Register and output ends apart, as sign-off reports them. A group's
@@ -57,6 +73,7 @@ set setup  [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 set hold   [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 puts "view_slack: $mode $corner unannotated $unannotated"
+puts "view_slack: $mode $corner unclocked [llength $unclocked] [lrange [lsort $unclocked] 0 2]"
 puts "view_slack: $mode $corner setup $setup hold $hold\
   register_setup [worst max register] output_setup [worst max output]\
   register_hold [worst min register] output_hold [worst min output]"
