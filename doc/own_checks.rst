@@ -371,7 +371,36 @@ routing). The scale is fixed at 3.96 pixels per um, which gives
 drawn under about one pixel high, and at a smaller scale the shared logic
 of ``bogra_bme_p4`` was missing from the picture.
 
-11. Running a script alone
+11. Sequencer proof
+===================
+
+``make proof-sequencer`` proves four properties of ``bme_scan_sequencer``
+alone by k-induction (SymbiYosys, smtbmc with Z3, depth 12), with every
+input free after a first cycle of reset. The properties are in
+tests/formal/sequencer_props.sv and are listed below. The target copies the
+sequencer's RTL beside them, or the file that ``SEQUENCER_RTL`` names, and
+passes only on a completed proof. A failed, undecided or crashed run fails.
+CI runs it.
+
+=============================================  ==============================================
+Property                                       Why it matters
+=============================================  ==============================================
+``desc_ready`` high only after a cycle with    A descriptor cannot be taken in the cycle in
+``CTRL.ENABLE`` set                            which an ``ENABLE`` clear aborts
+No descriptor classified while the clear       No descriptor opens a sweep or a ranking after
+pass runs                                      an abort
+No descriptor waiting while the clear pass     No burst starts during a clear pass
+runs
+No sweep open and no ranking pending while     The block leaves every clear pass able to run
+the clear pass runs                            the next sweep
+=============================================  ==============================================
+
+The proof passes in about a second. On the sequencer of commit 98c5e10
+(``make proof-sequencer SEQUENCER_RTL=...`` with that file) it fails at
+step 10 on the first property, and with that property left out at step 11
+on the second.
+
+12. Running a script alone
 ==========================
 
 Every script runs from the checkout's root. The Tcl scripts run in
