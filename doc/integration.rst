@@ -178,7 +178,9 @@ VDD, VSS                      2  M9 straps   M9      whole die
 =======
 
 Every flip-flop is a scan flip-flop. The eight chains run from
-``scan_in[i]`` to ``scan_out[i]`` and are balanced within one flop. The
+``scan_in[i]`` to ``scan_out[i]`` and are balanced within one flop in
+every layout that the flow builds. Release 1.3, the engineering change of
+revision 2 of ``bogra_bme_p4``, has chains of 1,348 to 1,352 flops. The
 shift mode runs both clocks at 100 MHz in phase with ``scan_en`` high. The
 scan flops hold the inverse of their scan input, so the data seen at a
 chain's output is inverted once per flop. Clock gates are transparent while

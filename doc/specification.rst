@@ -348,7 +348,8 @@ by the receiving side of each crossing after the sender has been reset.
 
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1,
 both clocks at 100 MHz). Every flip-flop is a scan flip-flop, in eight
-chains balanced within one flop and stitched by placement. A chain that
+chains balanced within one flop and stitched by placement (release 1.3,
+made as an engineering change, has chains of 1,348 to 1,352 flops). A chain that
 changes clock tree passes a lockup latch. Once the clock tree is built, the
 flops within each chain are put in a new order that favours hops towards
 an earlier or equal clock arrival, because a hop towards a later one needs
