@@ -2,18 +2,18 @@ name,figure,value
 bogra_bme,bench_cycles,102781
 bogra_bme,bench_re_per_panel_cycle,2
 bogra_bme,bench_result_latency_cycles,153
-bogra_bme,cell_area_um2,8524.69
+bogra_bme,cell_area_um2,8592.36
 bogra_bme,core_area_um2,19166.3
 bogra_bme,die_area_um2,20407.3
 bogra_bme,excepted_endpoints,0
 bogra_bme,exceptions,2
-bogra_bme,hold_slack_ns,0.010693
+bogra_bme,hold_slack_ns,0.00794
 bogra_bme,period_ns,1
-bogra_bme,power_mw,66.5837
-bogra_bme,setup_slack_ns,0.049657
-bogra_bme,synth_cells,57790
+bogra_bme,power_mw,66.6647
+bogra_bme,setup_slack_ns,0.076379
+bogra_bme,synth_cells,58399
 bogra_bme,timed_endpoints,34332
-bogra_bme,wire_length_um,309066
+bogra_bme,wire_length_um,315525
 bogra_bme_p4,bench_cycles,102877
 bogra_bme_p4,bench_re_per_panel_cycle,2
 bogra_bme_p4,bench_result_latency_cycles,153
