@@ -11,9 +11,13 @@ after the FFT in the FR2 receive path. It holds three panels, each with two
 lanes and two ``fakeregfile_128x64`` accumulator banks, and one
 ``fakeram7_128x64`` sequence store, so seven memory macros in all. These
 notes give what chip integration needs beyond the interface specification.
-Every figure names the run that gave it. Run c2 is the signed-off layout,
-built by ``make signoff`` from a clean checkout, and so7 is its sign-off
-run.
+Every figure names the run that gave it. Run c2 is the layout of release
+1.0, built by ``make signoff`` from a clean checkout, and so7 is its
+sign-off run. Run m1 is the layout of release 1.4, with the abort mend
+(interface specification, section 4.5), and its figures are in the
+release record. Its pins keep the groups, edges and layers of section 5,
+but the pin placer orders the pins within a group by the logic, so single
+pins moved, and each release must be used with its own LEF.
 
 1. Views
 ========
@@ -295,19 +299,23 @@ Path                                 Before (in)  After (out)  Inside budget
 ``axi_rst_n`` to ``s_axil_*ready``   300 ps       900 ps       588 ps
 ===================================  ===========  ===========  =============
 
-10. Revision 2 of ``bogra_bme_p4`` (ECO 1)
-==========================================
+10. Revision 2 of ``bogra_bme_p4``
+==================================
 
-Revision 2 of ``bogra_bme_p4`` (ECO 1) replaces revision 1 (release 1.1)
-at the top: it is the same cell, ``bogra_bme_p4``, with the same ports,
-pin places, outline, placement and clock tree, delivered with ``make
-views LEVEL=bogra_bme_p4_eco1`` into ``build/views/bogra_bme_p4_eco1/``.
+Revision 2 of ``bogra_bme_p4`` replaces revision 1 (release 1.1) at the
+top: it is the same cell, ``bogra_bme_p4``, with the same ports, pin places
+and outline. Release 1.3 made it as an engineering change (ECO 1) on
+release 1.1's layout, which kept the placement and clock tree too, and
+delivered its views with ``make views LEVEL=bogra_bme_p4_eco1`` at commit
+55b5df7, where that level was still built. Later layouts of revision 2 are
+built by the flow from the RTL with ``SATURATION`` = 1, with every port at
+release 1.1's place, and none of them is signed off yet.
 The two revisions must not be mixed in one library, since their views
 carry one cell name. Firmware tells them apart by ``ID``: version 0x01 is
 revision 1, 0x02 revision 2, whose ``RESULT_SWEEP`` bit 16 is
 ``SATURATED`` (interface specification, section 7).
 
-The views differ from release 1.1's as listed below.
+The views of release 1.3 differ from release 1.1's as listed below.
 
 ==========  =====================================================================
 View        Difference from release 1.1
@@ -321,8 +329,8 @@ Liberty     The same pins and arcs; delays from the new extraction
 SDC         The same constraints; the port budgets resolved on the new layout
 ==========  =====================================================================
 
-``make views LEVEL=bogra_bme_p4_eco1`` on run k4, from the sign-off run
-of ``make signoff`` (se7), passed its checks: the LEF against the GDS
+``make views LEVEL=bogra_bme_p4_eco1`` on run k4 at commit 55b5df7, from
+the sign-off run of ``make signoff`` (se7), passed its checks: the LEF against the GDS
 (422 pins on M4, M5 and M9, no XOR area), the four reset feed-through
 arcs in every Liberty, the stand-alone SDC within 0.044 ps of sign-off
 over both modes and three corners (36 comparisons), and the LEF equal to

@@ -105,6 +105,15 @@ k4, ECO stage (k1 clone)  4        eco1    -8.3        -8.3       n/a        n/a
 se6 (record of k4)        4        eco1    +2.1        0          +9.2       n/a       0      SIGNOFF PASS, record written
 se7 (make signoff, k4)    4        eco1    +2.1        0          +9.2       n/a       0      own PASS, SIGNOFF PASS, 30
 se8 (release, k4)         4        eco1    +2.1        0          +9.2       n/a       0      SIGNOFF PASS, release bars
+m1 (bogra_bme, clean)     3        cts     +87.4       0          +14.5      n/a       n/a    abort mend, 4 threads
+m1                        3        grt     n/a         n/a        n/a        0         n/a    63,248 cells
+m1                        3        final   +70.6       0          +7.9       0         0      8,592 um2 of cells
+sm1 (record of m1)        3        final   +76.4       0          +7.9       n/a       0      SIGNOFF PASS, record written
+SM2_ROW
+SM3_ROW
+n1 (bogra_bme_p4, clean)  4        cts     +61.4       0          +13.8      n/a       n/a    release 1.1's pins
+n1                        4        route   n/a         n/a        n/a        0         n/a    stopped: memory, 90% of pass 1
+q1 (1g1, clean)           4        cts     -4.9        -7.7       +14.2      n/a       n/a    stopped: memory, before routing
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
@@ -148,3 +157,11 @@ to date. The ECO stage rows are the flow's final report with the flow
 SDC, whose port budgets count from one register's clock pin (10.3 ps
 later than the functional SDC's mean arrival on run k4), and the sign-off
 rows are the sign-off command's with the functional SDC.
+
+Runs m1, n1 and q1 are the new layouts of the three levels with the abort
+mend, each from a fresh clone with an empty build folder at commit
+438514b; n1 and q1 went on from placement at commit d4b72f3, which fixes
+the four-panel levels' ports at release 1.1's places. m1 ran at
+``NUM_CORES=4``, the other two at 8. Sign-off runs sm1 to sm3 are those of
+m1, and v1 to v7 the function-only sign-off runs of the bench's abort scan
+(runs/abort_mend/record.rst).

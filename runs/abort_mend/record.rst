@@ -1,0 +1,143 @@
+.. ===========================================================================
+.. record.rst : descriptors taken as an abort acts, mend and new layouts
+.. ===========================================================================
+
+====================================================
+Descriptors taken as an abort acts: mend and layouts
+====================================================
+
+1. Cause
+========
+
+The sequencer forms an ``ENABLE`` abort from its registered copy of
+``CTRL.ENABLE`` (``enable``), in the cycle after that copy falls. Its
+``desc_ready`` register was computed from the same copy one cycle earlier,
+so in the abort's own cycle it could still be high, and a descriptor
+could be taken at the edge that ends it. That descriptor was classified in
+the next cycle, when the sequencer had already left the run state. Both
+abort terms require the run state, so nothing dropped it: with ``first``
+set it opened a sweep, set ``waiting`` and, with ``last``, set the pending
+ranking. Its burst was then measured during the clear pass, and the end
+of a last burst is acted on only in the run state, so the ranking never
+started and the pending ranking held ``desc_ready`` low until a core
+reset. With ``first`` alone, a later descriptor with ``first`` clear
+closed the sweep that the dropped one had opened and loaded a result set.
+Every level had the fault, since the sequencer is shared. An AXI reset
+clears ``CTRL.ENABLE`` and so acts the same way.
+
+2. Mend
+=======
+
+The ``desc_ready`` register now samples ``CTRL.ENABLE`` itself as well as
+``enable`` (rtl/bme_scan_sequencer.v), so it is low in the cycle in which
+an ``ENABLE`` clear acts. A descriptor taken in the cycle before is still
+in its classification cycle when the abort acts, counts as held, and is
+dropped with ``DESC_DROPPED``. The rise of ``desc_ready`` after the clear
+pass is unchanged, because it already waited for ``enable``. The path
+from the AXI-side ``ctrl_enable`` register to ``ready`` is a full
+``core_clk`` cycle, as the path to ``enable`` is.
+
+The other ways into the fault are closed by the same change and proved
+on the sequencer alone, with every input free, by k-induction
+(``make proof-sequencer``, tests/formal):
+
+- ``desc_ready`` is high only after a cycle with ``CTRL.ENABLE`` set;
+- no descriptor is classified, and none waits, while the clear pass runs,
+  so no burst can start during one;
+- no sweep is open and no ranking is pending while the clear pass runs.
+
+The proof passes on the mended sequencer. On the sequencer before the
+mend (commit 98c5e10) it fails at step 10 on the first property, and with
+that property left out at step 11 on the second.
+
+3. Tests
+========
+
+The bench's ``abort`` run scans an ``ENABLE`` clear by a ``CTRL`` write
+(offsets -1 to 6 from the edge that takes its address and data) and by an
+AXI reset (offsets -3 to 4 from its first edge) against a descriptor
+handshake, with the descriptor in three forms, 48 cases in all
+(verification plan, section 11). On the sequencer before the mend it
+failed at write offset 4 and reset offset 2 in every form, 26 errors,
+among them::
+
+    desc_ready not back 300 cycles after the clear edge      (first and last; STATUS 0x438)
+    desc_ready back at cycle 58894, expected 58895           (first alone; STATUS 0x238)
+    SWEEP_COUNT went from 8 to 9                             (first alone, after the last descriptor)
+
+With the mend, all twelve runs pass at the three levels (sign-off runs v3
+to v5, ``--only design,bench``), and coverage and mutants pass at
+``bogra_bme`` and ``bogra_bme_p4`` (v6 and v7).
+
+4. Runs
+=======
+
+Each level was started from a fresh clone with an empty build folder at
+commit 438514b: run m1 (``bogra_bme``, ``make final NUM_CORES=4``), run
+n1 (``bogra_bme_p4``, ``make eco``, 8 threads) and run q1
+(``bogra_bme_p4_1g1``, ``make final``, then its repair and
+threshold-voltage stages, 8 threads). n1 and q1 were stopped after their
+floorplan stage and went on from placement at commit d4b72f3, which fixes
+every port of both four-panel levels at release 1.1's place; their
+synthesis and floorplan stages were found up to date. n1's placed
+database then matched the pins of release 1.1's placement, and q1's
+matched n1's (0 of 422 ports differ), with chains of 1,348 to 1,349 and
+1,347 to 1,348 flops.
+
+The four-panel detailed routes took about 28 GB each, and run m1's 19.6 GB,
+so the three did not fit in 48 GB together. q1's detailed route was held
+and then stopped. n1's was held while m1 routed, went on to 90% of its
+first pass (22,113 violations), and was held again during m1's sign-off.
+With CI and two sign-off runs beside it, the kernel stopped it for lack of
+memory at 19:24 (it had been given the higher out-of-memory score), so
+both four-panel levels must run their route stage again.
+
+======================  ======================  ======================  ======================
+Figure                  m1, ``bogra_bme``       n1, ``bogra_bme_p4``    q1, 1.1 GHz
+======================  ======================  ======================  ======================
+Synthesized cells       58,406                  74,734                  74,603
+(Yosys)
+Setup after the clock   +87.4 ps                +61.4 ps                -4.9 ps
+tree
+Hold after the clock    +14.5 ps                +13.8 ps                +14.2 ps
+tree
+Detailed route          2 h 24 min at 4         Stopped at 90% of the   Stopped at the start
+                        threads, 19.6 GB,       first pass, 22,113
+                        15,674 violations       violations
+                        after the first pass,
+                        0 at the end
+Flow's final report     +70.6 ps setup, +7.9
+                        ps hold
+======================  ======================  ======================  ======================
+
+5. Sign-off of ``bogra_bme``
+============================
+
+Run m1's layout was signed off in its clone. The first sign-off run,
+sm1, wrote the figures into runs/signoff.csv (``--record``) and ended
+``SIGNOFF PASS bogra_bme: 27 passed``; it ran without the lock folder
+beside the clone, so its lock check did not apply. SM23_TEXT
+
+The figures of sm1 against release 1.0 (run c2, sign-off run so7) are
+listed below.
+
+=================================  ==================  ==================
+Figure                             c2 (so7)            m1 (sm1)
+=================================  ==================  ==================
+Setup, func, SS                    +49.7 ps            +76.4 ps
+Hold, func, FF                     +10.7 ps            +7.9 ps
+Core clock insertion, skew (SS)    284.3 ps, 28.6 ps   300.9 ps, 40.2 ps
+Synthesized cells (sign-off)       57,790              58,399
+Placed cells                       62,351              63,248
+Cell area                          8,524.7 um2         8,592.4 um2
+Wire length                        309,066 um          315,525 um
+IR drop, VDD and VSS               1.83%, 0.85%        1.83%, 0.85%
+Power, workload                    66.6 mW             66.7 mW
+=================================  ==================  ==================
+
+Coverage in sm1 reached 98.8% of lines and 97.7% of branches, and the
+mutant runs caught 28 of 30 and 19 of 20 in control logic.
+
+The worst setup path of sm1 is ``core_rst_n`` into the register file
+(``u_regfile/fw_wdata[39]``), and the worst hold path the register file's
+address into the sequence store macro, at FF.
