@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release.rst : releases 1.0 (bogra_bme), 1.1 (bogra_bme_p4) and 1.2 (bogra_bme_p4_1g1)
+.. release.rst : release records 1.0 to 1.4
 .. ===========================================================================
 
 =====================================
-Release records 1.0, 1.1 and 1.2
+Release records 1.0 to 1.4
 =====================================
 
 1. Release
@@ -277,3 +277,64 @@ None of them is a flow-stage input of ``bogra_bme``, ``bogra_bme_p4`` or
 files and configuration sections, and these files run only after a
 level's layout or on the model, so the digests of runs c2, d3 and h2
 stand.
+
+8. Release 1.4: ``bogra_bme`` with the abort mend
+=================================================
+
+Release 1.4 is commit de8adca. It gives ``bogra_bme`` the mend of the
+abort fault (interface specification, section 4.5: ``desc_ready`` is low
+in the cycle in which an ``ENABLE`` clear acts, so a descriptor taken
+before it is dropped by the abort), on the new layout of run m1
+(runs/abort_mend/record.rst). Run m1 built the level from a fresh clone
+with an empty build folder at commit 438514b. The commits after it up to
+de8adca changed no input of a ``bogra_bme`` flow stage, and ``make
+signoff`` at de8adca found every stage up to date.
+
+==========  ==============================================  ================================================
+Run         Command                                         Verdict
+==========  ==============================================  ================================================
+sm1         ``signoff run signoff/bogra_bme.toml            ``SIGNOFF PASS bogra_bme: 27 passed``, record
+            --record`` at e64cb49                           written into runs/signoff.csv; lock not
+                                                            compared, since the clone had no lock folder
+                                                            beside it
+sm2         ``signoff run signoff/bogra_bme.toml            ``SIGNOFF PASS bogra_bme: 29 passed; not
+            --release`` at de8adca                          applicable: frozen, antenna, rebuilt, levels,
+                                                            faults``, the release bars met and nothing open
+sm3         ``make signoff`` at de8adca                     Every stage up to date, own checks PASS, then
+                                                            ``SIGNOFF PASS bogra_bme: 29 passed``, its
+                                                            record check against sm1's rows
+==========  ==============================================  ================================================
+
+``make views SIGNOFF_RUN=build/signoff/sm1`` ran whole on run m1 with
+the reports of sign-off run sm1, in 9 minutes, and wrote the files of
+release 1.0 and ``asap7_icg_shift.sed`` into ``build/views/bogra_bme/``.
+Its checks, among other lines::
+
+    view_check_lef: pins LEF 358, GDS 358, only in LEF 0, only in GDS 0
+    view_check_lef: pin layers (LEF/GDS) M4 228/228, M5 128/128, M9 2/2
+    view_check_lef: PASS
+    view_check_liberty:   core_rst_n -> desc_ready: combinational, rise 84.8, fall 91.6 at the least load
+    view_check_liberty: PASS
+    view_check_sdc: func   SS      setup           76.379       76.379       +0.000      ok
+    view_check_sdc: func   FF      hold            7.940        7.940        +0.000      ok
+    view_check_sdc: shift  SS      setup           1808.266     1808.265     -0.001      ok
+    view_check_sdc: PASS (within 1 ps)
+    views: PASS, build/views/bogra_bme
+
+The Liberty line is that of SS. All 36 comparisons of the stand-alone SDC
+with sign-off agreed within 1 ps, with the kit's SEQ Liberty edited by the
+delivered script, and every register clock pin saw both clock edges. The
+slack script also reports 824 drivers without parasitics in every mode
+and corner, a count that no check judges.
+
+Both results of the statement of work hold on this layout: the directed
+zero-power sweep passed bit-exact against the model on the RTL and on the
+final netlist (the bench and gate-level checks of sm1 and sm3), and
+runs/accumulator_loop.txt lists all 192 accumulator-loop endpoints of run
+m1 at SS with 5% OCV, the worst at +365.7 ps.
+
+The layouts of ``bogra_bme_p4`` (revision 2) and ``bogra_bme_p4_1g1`` with
+the mend are not finished (runs n1 and q1), so releases 1.3 and 1.2 stay
+their latest releases, and both carry the fault. Releases 1.0 to 1.3 are
+rebuilt from their own commits; at later commits the RTL of every level
+has changed.

@@ -109,8 +109,8 @@ m1 (bogra_bme, clean)     3        cts     +87.4       0          +14.5      n/a
 m1                        3        grt     n/a         n/a        n/a        0         n/a    63,248 cells
 m1                        3        final   +70.6       0          +7.9       0         0      8,592 um2 of cells
 sm1 (record of m1)        3        final   +76.4       0          +7.9       n/a       0      SIGNOFF PASS, record written
-SM2_ROW
-SM3_ROW
+sm2 (release, m1)         3        final   +76.4       0          +7.9       n/a       0      SIGNOFF PASS, release bars
+sm3 (make signoff, m1)    3        final   +76.4       0          +7.9       n/a       0      own PASS, SIGNOFF PASS, 29
 n1 (bogra_bme_p4, clean)  4        cts     +61.4       0          +13.8      n/a       n/a    release 1.1's pins
 n1                        4        route   n/a         n/a        n/a        0         n/a    stopped: memory, 90% of pass 1
 q1 (1g1, clean)           4        cts     -4.9        -7.7       +14.2      n/a       n/a    stopped: memory, before routing

@@ -116,7 +116,12 @@ Flow's final report     +70.6 ps setup, +7.9
 Run m1's layout was signed off in its clone. The first sign-off run,
 sm1, wrote the figures into runs/signoff.csv (``--record``) and ended
 ``SIGNOFF PASS bogra_bme: 27 passed``; it ran without the lock folder
-beside the clone, so its lock check did not apply. SM23_TEXT
+beside the clone, so its lock check did not apply. With its rows
+committed (commit de8adca) and the lock folder linked beside the clone,
+sm2 (``--release``) gave ``SIGNOFF PASS bogra_bme: 29 passed`` with the
+release bars, and sm3 (``make signoff``, every stage up to date) passed
+the own checks and gave ``SIGNOFF PASS bogra_bme: 29 passed``, its record
+check included. ``make views`` on sm1's reports passed its checks.
 
 The figures of sm1 against release 1.0 (run c2, sign-off run so7) are
 listed below.
