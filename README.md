@@ -94,6 +94,10 @@ What is still open or unchecked:
 Flat timing across a hierarchy does not apply: each level is one flat
 block.
 
+CI (`make ci`) passed on a clean clone at commit abd9ebf with an empty
+HOME: `ci: 16 passed, 0 failed`, in 70 minutes beside the sign-off runs of
+m1. The later commits change records, documents and runs/signoff.csv.
+
 ## Releases
 
 | Release | Commit | Level | Layout | Sign-off runs | Abort mend |
