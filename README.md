@@ -53,7 +53,7 @@ before the mend.
 | Level | Layout with the mend | Signed off | Layout without the mend |
 |---|---|---|---|
 | `bogra_bme` | run m1 | yes, sign-off runs sm1 to sm3 | release 1.0 (run c2) |
-| `bogra_bme_p4`, revision 2 | run n1, routing again | no | release 1.3 (run k4) |
+| `bogra_bme_p4`, revision 2 | run n1, route stage not finished | no | release 1.3 (run k4) |
 | `bogra_bme_p4_1g1` | run q1, stopped before detailed routing | no | release 1.2 (run h2) |
 
 Only `bogra_bme` has a layout with the mend. The four-panel levels' detailed
@@ -61,7 +61,7 @@ routes take about 28 GB each, so they cannot run beside each other or
 beside another route on this machine (48 GB). Run q1 was stopped to let
 run n1 go on, and n1's detailed route was stopped by the kernel for memory
 at 90% of its first pass, beside CI and the sign-off runs of m1, so its
-route stage runs again. Until their new layouts are signed off, the released
+route stage was started again. Until their new layouts are signed off, the released
 layouts of `bogra_bme_p4` and `bogra_bme_p4_1g1` carry the fault.
 
 What is still open or unchecked:
