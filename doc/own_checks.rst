@@ -270,8 +270,11 @@ Script                      Checks                                      Seen to 
                             feed-through arcs, combinational
 ``view_check_sdc.py``       The stand-alone SDC gives the sign-off      An output budget moved by 5 ps, and the
                             run's worst slack within 1 ps, per mode,    kit's own SEQ Liberty
-                            corner and endpoint kind, and every         (``VIEW_SEQ_LIBERTY=kit``)
-                            register clock pin sees both clock edges
+                            corner and endpoint kind, and every         (``VIEW_SEQ_LIBERTY=kit``); a SPEF with
+                            register clock pin sees both clock edges;   one loaded net left out, and one with a
+                            every driver without parasitics drives no   load pin cut from a net
+                            pin, and no net's parasitics miss a load
+                            pin
 ==========================  ==========================================  ==========================================
 
 The SEQ Liberty that every view script reads is the kit's file edited by
@@ -285,6 +288,20 @@ pins that no rising or no falling clock edge reaches, and
 register has no check at all, so its absence from the slack would
 otherwise go unseen. ``make views VIEW_SEQ_LIBERTY=kit`` gives the slack
 check the kit's unedited SEQ files, to see the check fail.
+
+``view_slack.tcl`` also reads OpenSTA's list of drivers without parasitics
+and of drivers whose parasitics miss a load pin (partially annotated).
+A driver without parasitics passes only if its net has no load pin: the
+outputs of the clock tree's dummy loads and input ports that no logic
+reads have no wire to extract. ``view_check_sdc.py`` fails on any other
+driver without parasitics and on any partially annotated one. On run m1's
+views (func TT, OpenSTA run by hand on the views folder) there were 824
+drivers without parasitics, none with a load (the outputs of 813 dummy
+loads, ``desc_data[31:25]`` and bits 1 to 0 of ``s_axil_awaddr`` and
+``s_axil_araddr``), and no partially annotated driver. With the net
+``fw_wdata[55]`` left out of a copy of the SPEF, the check failed on its
+driver; with the pin of one of its loads cut from that net's parasitics,
+it failed on that pin.
 
 On run m1 (``bogra_bme``) the check passed with the edited files, every
 figure within 0.035 ps of sign-off and every register clock pin reached by

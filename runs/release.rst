@@ -325,7 +325,8 @@ The Liberty line is that of SS. All 36 comparisons of the stand-alone SDC
 with sign-off agreed within 1 ps, with the kit's SEQ Liberty edited by the
 delivered script, and every register clock pin saw both clock edges. The
 slack script also reports 824 drivers without parasitics in every mode
-and corner, a count that no check judges.
+and corner, which the views check at this commit did not judge. None of
+them drives a pin (own checks, section 8).
 
 Both results of the statement of work hold on this layout: the directed
 zero-power sweep passed bit-exact against the model on the RTL and on the

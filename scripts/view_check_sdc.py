@@ -64,15 +64,30 @@ for log in arguments.logs:
         continue
     slack = None
     unclocked = None
+    annotated = False
+    partial = False
     for line in lines:
         match = re.match(r"view_slack: (\S+) (\S+) setup (.*)$", line.strip())
         if match:
             mode, corner = match.group(1), match.group(2)
             words = ("setup " + match.group(3)).split()
             slack = dict(zip(words[0::2], words[1::2]))
-        match = re.match(r"view_slack: (\S+) (\S+) unannotated (\d+)$", line.strip())
+        # Drivers without parasitics must drive no pin, and no load pin may
+        # be missing from a driver's network.
+        match = re.match(r"view_slack: (\S+) (\S+) unannotated (\d+) loaded (\d+)(.*)$", line.strip())
         if match:
-            print(f"view_check_sdc: {match.group(1)} {match.group(2)}: {match.group(3)} drivers without parasitics")
+            annotated = True
+            print(f"view_check_sdc: {match.group(1)} {match.group(2)}: {match.group(3)} drivers without parasitics,"
+                  f" {match.group(4)} of them with loads{match.group(5)}")
+            if int(match.group(4)):
+                failures.append(f"{match.group(1)} {match.group(2)} drivers with loads and without parasitics")
+        match = re.match(r"view_slack: (\S+) (\S+) partial (\d+) missing (\d+)(.*)$", line.strip())
+        if match:
+            partial = True
+            print(f"view_check_sdc: {match.group(1)} {match.group(2)}: {match.group(3)} drivers with"
+                  f" {match.group(4)} load pins missing from their parasitics{match.group(5)}")
+            if int(match.group(3)) or int(match.group(4)):
+                failures.append(f"{match.group(1)} {match.group(2)} partially annotated drivers")
         match = re.match(r"view_slack: (\S+) (\S+) unclocked (\d+)(.*)$", line.strip())
         if match:
             unclocked = int(match.group(3))
@@ -80,8 +95,10 @@ for log in arguments.logs:
                 print(f"view_check_sdc: {match.group(1)} {match.group(2)}: {unclocked} register clock pins"
                       f" without a rising or falling clock edge, for example{match.group(4)}")
                 failures.append(f"{match.group(1)} {match.group(2)} unclocked")
-    if slack is None or unclocked is None:
-        print(f"view_check_sdc: {log} holds no {'slack' if slack is None else 'unclocked'} line")
+    absent = [name for name, seen in (("slack", slack is not None), ("unclocked", unclocked is not None),
+                                      ("unannotated", annotated), ("partial", partial)) if not seen]
+    if absent:
+        print(f"view_check_sdc: {log} holds no {', '.join(absent)} line")
         failures.append(log)
         continue
 

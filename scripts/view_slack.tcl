@@ -22,10 +22,49 @@ sta::set_gated_clk_checks_enabled 1
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
+# A driver without parasitics is judged by its loads: one that drives no
+# pin (a clock tree's dummy load, an unread input port) has no wire to
+# extract, and one that drives a pin is a fault. So is a driver whose
+# network misses one of its load pins (partially annotated). The views
+# check fails on either kind.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+set unannotated ""
+set partial ""
+set section ""
+set loaded {}
+set missing {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> unannotated]} {
+    set section full
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+    set section partial
+  } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
+    # An input port drives the top net of its own name.
+    if {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } elseif {[get_pins -quiet $name] ne ""} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+      lappend loaded "$name (not found)"
+      continue
+    }
+    if {$net ne ""} {
+      set loads [concat [get_pins -quiet -of_objects $net -filter "direction != output"] \
+                        [get_ports -quiet -of_objects $net -filter "direction != input"]]
+      if {[llength $loads] > 0} {
+        lappend loaded $name
+      }
+    }
+  } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> name]} {
+    lappend missing $name
+  } elseif {[string trim $line] ne "" && $section ne "" && ![regexp {^ \S+$} $line]} {
+    puts "view_slack: FAIL: cannot read the line '$line' of report_parasitic_annotation"
+    exit 1
+  }
+}
+if {$unannotated eq "" || $partial eq ""} {
   puts "view_slack: FAIL: cannot read report_parasitic_annotation"
   exit 1
 }
@@ -72,7 +111,8 @@ proc worst {side ends} {
 set setup  [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 set hold   [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-puts "view_slack: $mode $corner unannotated $unannotated"
+puts "view_slack: $mode $corner unannotated $unannotated loaded [llength $loaded] [lrange $loaded 0 2]"
+puts "view_slack: $mode $corner partial $partial missing [llength $missing] [lrange [lsort $missing] 0 2]"
 puts "view_slack: $mode $corner unclocked [llength $unclocked] [lrange [lsort $unclocked] 0 2]"
 puts "view_slack: $mode $corner setup $setup hold $hold\
   register_setup [worst max register] output_setup [worst max output]\

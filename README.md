@@ -84,8 +84,6 @@ What is still open or unchecked:
   saturate an accumulator word.
 * Scan shift is simulated with both resets low and with both high, not
   with one of them asserted alone.
-* The views' slack script reports 824 drivers without parasitics in
-  every mode and corner of run m1, a count that no check judges.
 * The figures in doc/integration.rst, where they name run c2, are those of
   release 1.0. The pins of run m1 keep the groups, edges and layers of
   release 1.0, but the pin placer orders the pins within a group by the
