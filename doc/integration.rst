@@ -191,10 +191,9 @@ chain's output is inverted once per flop. Clock gates are transparent while
 ``scan_en`` is high. The order of the flops within each chain is set after
 the clock tree is built, so it follows the layout and not the RTL.
 
-Shift is supported with both resets held asserted (low) or both held
-inactive (high) for the whole shift, with the functional inputs low. The
-scan shift check simulates both cases on the final netlist. A shift with
-only one of the two resets asserted has not been simulated.
+Shift is supported with each reset held asserted (low) or inactive (high)
+for the whole shift, with the functional inputs low. The scan shift check
+simulates all four combinations of the two resets on the final netlist.
 
 7. Power
 ========

@@ -35,8 +35,8 @@ Make target            Script                 Reads                  Limit
 ``check-clock``        ``clock_tree.tcl``     ``6_final.odb``,       ``core_clk`` insertion at most 350 ps
                                               ``6_final.spef``       and skew at most 80 ps, at SS, TT and FF
 ``check-scan``         ``scan_shift_sim.sh``  ``6_final.v``          Eight chains, balanced within one flop,
-                                                                     each returning its pattern with both
-                                                                     resets held low and held high
+                                                                     each returning its pattern with each
+                                                                     reset held low or high (four cases)
 ``check-reset``        ``reset_xsim.sh``      ``6_final.v``          No control output unknown after reset
 ``check-vt``           ``vt_mix.tcl``         ``6_final.odb``        SLVT at most 25% of standard cells
 ``check-utilization``  ``utilization.tcl``    ``2_floorplan.odb``,   Start of placement within 50 to 56%
@@ -130,15 +130,16 @@ as long as the longest chain. Each output bit must equal the bit shifted in
 one chain length earlier, inverted by the chain's parity. An unknown output
 is a mismatch.
 
-The shift is simulated twice from one build, side by side, once with both
-resets held asserted (low) and once with both held inactive (high) for the
-whole run. The check passes only if both runs pass, and a run that has not
-ended after 30 minutes fails. The enable of every functional clock gate
-(lane combiners, accumulator stores, rankers and result registers) contains
-its domain's reset, so with the resets asserted each gate passes the clock
-whatever its ``SE`` pin sees. Only the run with the resets inactive shows a
-gate whose ``SE`` has lost ``scan_en``, because the gate then depends on
-``SE`` alone. Equivalence holds ``scan_en`` at 0 and the floorplan rules
+The shift is simulated four times from one build, side by side, with
+``core_rst_n`` and ``axi_rst_n`` each held asserted (low) or inactive
+(high) for the whole run: cases 00, 01, 10 and 11, core reset first. The
+check passes only if all four runs pass, and a run that has not ended
+after 30 minutes fails. The enable of every functional clock gate (lane
+combiners, accumulator stores, rankers and result registers) contains its
+domain's reset, so with that reset asserted each gate passes the clock
+whatever its ``SE`` pin sees. Only a run with the gate's reset inactive
+shows a gate whose ``SE`` has lost ``scan_en``, because the gate then
+depends on ``SE`` alone. Equivalence holds ``scan_en`` at 0 and the floorplan rules
 read the ``SE`` pins of the flops only, so no other check covers the gates.
 Every flop is a scan flop with ``SE`` on ``scan_en``, so at either reset
 level no flop takes its functional data during the shift. The register
@@ -167,19 +168,23 @@ the command stops unless it edits exactly one pin.
    BME_CHECK_DIR=build/scratch scripts/scan_shift_sim.sh se_low.v
 
 The results on the final netlist of run m1 (``bogra_bme``, 8,280 flops in
-chains of 1,035) are listed below. The check as it stood before, with one
-run and the resets low, passed the copy with the gate tied low.
+chains of 1,035), with the four runs side by side (426 s),
+are listed below. Every clock gate of the design is in the core clock's
+domain, so the cases with the core reset inactive (10 and 11) are the ones
+that show the copy. A check with one run and the resets low passed that
+copy.
 
-============================  ================  =====================================
-Netlist                       Resets held low   Resets held high
-============================  ================  =====================================
-Final netlist                 Pass              Pass
-Panel 0 accumulator store     Pass              Fail, chains 6 and 7 with 1,035
-gate with ``SE`` tied low                       errors each, from cycle 1,035
-============================  ================  =====================================
+============================  ==========  ==========  ==========================  ==========================
+Netlist                       00          01          10                          11
+============================  ==========  ==========  ==========================  ==========================
+Final netlist                 Pass        Pass        Pass                        Pass
+Panel 0 accumulator store     Pass        Pass        Fail, chains 6 and 7 with   Fail, chains 6 and 7 with
+gate with ``SE`` tied low                             1,035 errors each, from     1,035 errors each, from
+                                                      cycle 1,035                 cycle 1,035
+============================  ==========  ==========  ==========================  ==========================
 
-Not covered: a shift with only one reset asserted, shift timing (the
-sign-off command times the ``shift`` mode), capture, and fault coverage.
+Not covered: shift timing (the sign-off command times the ``shift``
+mode), capture, and fault coverage.
 
 4. Reset
 ========
@@ -294,11 +299,12 @@ and of drivers whose parasitics miss a load pin (partially annotated).
 A driver without parasitics passes only if its net has no load pin: the
 outputs of the clock tree's dummy loads and input ports that no logic
 reads have no wire to extract. ``view_check_sdc.py`` fails on any other
-driver without parasitics and on any partially annotated one. On run m1's
-views (func TT, OpenSTA run by hand on the views folder) there were 824
-drivers without parasitics, none with a load (the outputs of 813 dummy
-loads, ``desc_data[31:25]`` and bits 1 to 0 of ``s_axil_awaddr`` and
-``s_axil_araddr``), and no partially annotated driver. With the net
+driver without parasitics and on any partially annotated one. In
+``make views`` on run m1 at commit 2d80d2e (with sm3's reports) there were
+824 drivers without parasitics in each mode and corner, none with a load
+(the outputs of 813 dummy loads, ``desc_data[31:25]`` and bits 1 to 0 of
+``s_axil_awaddr`` and ``s_axil_araddr``), and no partially annotated
+driver; the views passed. With the net
 ``fw_wdata[55]`` left out of a copy of the SPEF, the check failed on its
 driver; with the pin of one of its loads cut from that net's parasitics,
 it failed on that pin.

@@ -43,34 +43,37 @@ iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
   "$work/models/asap7_L.v" "$work/models/asap7_SL.v" >"$work/compile.log" 2>&1 \
   || { grep -i -m 10 error "$work/compile.log"; fail "Icarus could not build the netlist, see $work/compile.log"; }
 
-# Two runs side by side, both resets held asserted (0) in one and inactive
-# (1) in the other. Asserted resets force every functional clock gate
-# enable on, so only the second run shows a gate whose SE has lost scan_en.
+# Four runs side by side, with core_rst_n and axi_rst_n each held asserted
+# (0) or inactive (1), named core then AXI level (01: core reset asserted,
+# AXI reset inactive). An asserted reset forces the functional clock gate
+# enables of its domain on, so only a run with that reset inactive shows a
+# gate whose SE has lost scan_en.
 declare -A runs
-for reset_level in 0 1; do
-  timeout "$time_limit" vvp -n "$work/scan_shift.vvp" +reset_level=$reset_level \
-    >"$work/simulation_reset_$reset_level.log" 2>&1 &
-  runs[$reset_level]=$!
+cases="00 01 10 11"
+for levels in $cases; do
+  timeout "$time_limit" vvp -n "$work/scan_shift.vvp" +core_reset=${levels:0:1} +axi_reset=${levels:1:1} \
+    >"$work/simulation_reset_$levels.log" 2>&1 &
+  runs[$levels]=$!
 done
 
 failed=""
-for reset_level in 0 1; do
-  log=$work/simulation_reset_$reset_level.log
-  wait "${runs[$reset_level]}"
+for levels in $cases; do
+  log=$work/simulation_reset_$levels.log
+  wait "${runs[$levels]}"
   status=$?
   grep -E '^resets|^chain|^SHIFT' "$log"
   if [[ $status -eq 124 ]]; then
-    echo "scan_shift_sim: resets at $reset_level: vvp passed the limit of $time_limit s, see $log"
-    failed="$failed $reset_level"
+    echo "scan_shift_sim: resets at $levels: vvp passed the limit of $time_limit s, see $log"
+    failed="$failed $levels"
   elif [[ $status -ne 0 ]]; then
-    echo "scan_shift_sim: resets at $reset_level: vvp exited with $status, see $log"
-    failed="$failed $reset_level"
+    echo "scan_shift_sim: resets at $levels: vvp exited with $status, see $log"
+    failed="$failed $levels"
   elif ! grep -q '^SHIFT PASS$' "$log"; then
-    echo "scan_shift_sim: resets at $reset_level: scan_out differs from the shifted pattern"
-    failed="$failed $reset_level"
+    echo "scan_shift_sim: resets at $levels: scan_out differs from the shifted pattern"
+    failed="$failed $levels"
   fi
 done
 echo "simulation: $((SECONDS - start)) s"
 
-[[ -z $failed ]] || fail "shift failed with the resets held at${failed}"
-echo "scan_shift_sim: PASS (resets held at 0 and at 1)"
+[[ -z $failed ]] || fail "shift failed with the resets (core, AXI) held at${failed}"
+echo "scan_shift_sim: PASS (resets (core, AXI) held at 00, 01, 10 and 11)"

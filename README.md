@@ -82,8 +82,6 @@ What is still open or unchecked:
   doc/verification.rst. The wrap of `SWEEP_COUNT` after 65,536 sweeps is
   not simulated (about 10 million cycles), and the random runs never
   saturate an accumulator word.
-* Scan shift is simulated with both resets low and with both high, not
-  with one of them asserted alone.
 * The figures in doc/integration.rst, where they name run c2, are those of
   release 1.0. The pins of run m1 keep the groups, edges and layers of
   release 1.0, but the pin placer orders the pins within a group by the
