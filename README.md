@@ -90,9 +90,9 @@ What is still open or unchecked:
 Flat timing across a hierarchy does not apply: each level is one flat
 block.
 
-CI (`make ci`) passed on a clean clone at commit abd9ebf with an empty
-HOME: `ci: 16 passed, 0 failed`, in 70 minutes beside the sign-off runs of
-m1. The later commits change records, documents and runs/signoff.csv.
+CI (`make ci`) passed on a clean clone at commit 765499a with an empty
+HOME: `ci: 16 passed, 0 failed`, in 53 minutes beside run n1's detailed
+route. The later commits change records, documents and runs/signoff.csv.
 
 ## Releases
 
