@@ -114,6 +114,14 @@ sm3 (make signoff, m1)    3        final   +76.4       0          +7.9       n/a
 n1 (bogra_bme_p4, clean)  4        cts     +61.4       0          +13.8      n/a       n/a    release 1.1's pins
 n1                        4        route   n/a         n/a        n/a        0         n/a    stopped: memory, 90% of pass 1
 q1 (1g1, clean)           4        cts     -4.9        -7.7       +14.2      n/a       n/a    stopped: memory, before routing
+n1, route by hand         4        route   n/a         n/a        n/a        0         0      from 5_1_grt, 12 threads
+n1                        4        final   -9.4        -34.8      +8.3       n/a       0      flow SDC, 127 slew misses
+n1                        4        eco     n/a         n/a        n/a        n/a       n/a    lost with the machine
+q1                        4        grt     n/a         n/a        n/a        0         n/a    58 hold buffers, lost
+n2 (bogra_bme_p4, clean)  4        cts     +61.4       0          +13.8      n/a       n/a    same as n1
+n2                        4        grt     +24.6       0          n/a        0         n/a    lost in detailed route
+q2 (1g1, clean)           4        cts     -4.9        not read   +14.2      n/a       n/a    same as q1
+q2                        4        grt     +0.3        0          n/a        0         n/a    lost before detailed route
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
@@ -165,3 +173,8 @@ the four-panel levels' ports at release 1.1's places. m1 ran at
 ``NUM_CORES=4``, the other two at 8. Sign-off runs sm1 to sm3 are those of
 m1, and v1 to v7 the function-only sign-off runs of the bench's abort scan
 (runs/abort_mend/record.rst).
+Runs n2 and q2 started again from fresh clones with empty build
+folders at commit 765499a, n2 at 8 threads to the clock tree and 14 after
+it, q2 at 7; their work folders were lost with the machine, as were n1's
+and q1's (section 6 of that record). Runs n3 and q3 start in the same way
+at commit 8270cbc.

@@ -146,3 +146,34 @@ mutant runs caught 28 of 30 and 19 of 20 in control logic.
 The worst setup path of sm1 is ``core_rst_n`` into the register file
 (``u_regfile/fw_wdata[39]``), and the worst hold path the register file's
 address into the sequence store macro, at FF.
+
+6. Runs of the four-panel levels after n1 and q1
+================================================
+
+n1's route stage was run again by hand from its global-routed database
+(5_1_grt.odb) at 12 threads: 2 h 33 min, peak 29.9 GB, 36,075 violations
+after the first pass and 0 at the end. Its final report (flow SDC) gave
+setup -9.4 ps (panel 0's accumulator store select ``x_sel_w`` into the
+macro's ``w_data[53]``, total -34.8 ps), hold +8.3 ps and 127 slew
+violations. Its repair stage then found 356 pins over the slew margin,
+resized 243 cells, added 279 buffers, repaired 1 setup endpoint (523
+cells new or resized) and routed all 81,214 nets again (36,715 violations
+after the first pass). Its work folder was lost with the machine before
+the stage ended, and so was q1's, which had reached global routing (28.7
+min, 2.6 GB, 0 overflow, 58 hold buffers). A start of q1's detailed route
+beside n1's repair stage was stopped after 36 minutes at 47 GB in all.
+
+Runs n2 (``bogra_bme_p4``) and q2 (``bogra_bme_p4_1g1``) started from
+fresh clones with empty build folders at commit 765499a, n2 at 8 threads
+to the clock tree and 14 after it, q2 at 7. Both gave the same figures
+after the clock tree as n1 and q1 (n2 setup +61.41 ps, hold +13.79 ps; q2
+setup -4.93 ps, hold +14.16 ps), so the flow repeats at a fixed thread
+count. n2's global route took 22 minutes: 0 overflow, 721,236 um of wire
+on 80,879 nets, setup +24.64 ps with no negative endpoint, 48 hold
+buffers. q2's took 27.9 minutes: 0 overflow, setup +0.32 ps at 0.909 ns,
+58 hold buffers, 2.6 GB. Both work folders were lost with the machine
+during n2's detailed route (19.8 GB at 40% of its first pass).
+
+Runs n3 and q3 start again from fresh clones with empty build folders at
+commit 8270cbc, whose flow inputs are those of 765499a, at the same
+thread counts.

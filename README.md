@@ -53,21 +53,22 @@ before the mend.
 | Level | Layout with the mend | Signed off | Layout without the mend |
 |---|---|---|---|
 | `bogra_bme` | run m1 | yes, sign-off runs sm1 to sm3 | release 1.0 (run c2) |
-| `bogra_bme_p4`, revision 2 | run n1, route stage not finished | no | release 1.3 (run k4) |
-| `bogra_bme_p4_1g1` | run q1, stopped before detailed routing | no | release 1.2 (run h2) |
+| `bogra_bme_p4`, revision 2 | run n3, not finished | no | release 1.3 (run k4) |
+| `bogra_bme_p4_1g1` | run q3, not finished | no | release 1.2 (run h2) |
 
 Only `bogra_bme` has a layout with the mend. The four-panel levels' detailed
 routes take about 28 GB each, so they cannot run beside each other or
-beside another route on this machine (48 GB). Run q1 was stopped to let
-run n1 go on, and n1's detailed route was stopped by the kernel for memory
-at 90% of its first pass, beside CI and the sign-off runs of m1, so its
-route stage was started again. Until their new layouts are signed off, the released
-layouts of `bogra_bme_p4` and `bogra_bme_p4_1g1` carry the fault.
+beside another route on this machine (48 GB), and they run one after the
+other. Runs n1 and q1, and then n2 and q2, were lost with their work
+folders before their layouts were finished (runs/abort_mend/record.rst,
+section 6); runs n3 and q3 start again from commit 8270cbc. Until their
+new layouts are signed off, the released layouts of `bogra_bme_p4` and
+`bogra_bme_p4_1g1` carry the fault.
 
 What is still open or unchecked:
 
-* The new layouts of `bogra_bme_p4` and `bogra_bme_p4_1g1` (runs n1 and
-  q1) have not finished, and their sign-off, own checks and views with the
+* The new layouts of `bogra_bme_p4` and `bogra_bme_p4_1g1` (runs n3 and
+  q3) have not finished, and their sign-off, own checks and views with the
   mend have not run. Their RTL passes the bench at each level (sign-off
   runs v4 and v5), and the proof covers the sequencer that every level
   shares.
