@@ -122,6 +122,14 @@ n2 (bogra_bme_p4, clean)  4        cts     +61.4       0          +13.8      n/a
 n2                        4        grt     +24.6       0          n/a        0         n/a    lost in detailed route
 q2 (1g1, clean)           4        cts     -4.9        not read   +14.2      n/a       n/a    same as q1
 q2                        4        grt     +0.3        0          n/a        0         n/a    lost before detailed route
+n3 (bogra_bme_p4, clean)  4        cts     +61.4       0          +13.8      n/a       n/a    same as n1, 18 min
+n3                        4        route   n/a         n/a        n/a        0         0      52 min DRT, 30.5 GB
+n3                        4        final   -9.4        -34.8      +8.3       n/a       0      flow SDC, 127 slew misses
+n3                        4        eco     +17.7       0          -2.8       n/a       0      flow SDC, extracted; lost
+sn1 (record of n3)        4        eco     n/a         n/a        n/a        n/a       n/a    cut off by the machine's stop
+q3 (1g1, clean)           4        cts     -4.9        -7.7       +14.2      n/a       n/a    same as q1
+q3                        4        grt     n/a         n/a        n/a        0         n/a    9.6 min at 7 threads, 2.6 GB
+q3                        4        route   n/a         n/a        n/a        n/a       n/a    stopped: memory; restart lost
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
@@ -176,5 +184,7 @@ m1, and v1 to v7 the function-only sign-off runs of the bench's abort scan
 Runs n2 and q2 started again from fresh clones with empty build
 folders at commit 765499a, n2 at 8 threads to the clock tree and 14 after
 it, q2 at 7; their work folders were lost with the machine, as were n1's
-and q1's (section 6 of that record). Runs n3 and q3 start in the same way
-at commit 8270cbc.
+and q1's (section 6 of that record). Runs n3 and q3 started in the same
+way at commit 8270cbc and were lost too, n3 in its sign-off run sn1 and
+q3 in its detailed route. Runs n4 and q4 start in the same way at commit
+e65a6d7.

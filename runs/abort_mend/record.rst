@@ -174,6 +174,35 @@ buffers. q2's took 27.9 minutes: 0 overflow, setup +0.32 ps at 0.909 ns,
 58 hold buffers, 2.6 GB. Both work folders were lost with the machine
 during n2's detailed route (19.8 GB at 40% of its first pass).
 
-Runs n3 and q3 start again from fresh clones with empty build folders at
-commit 8270cbc, whose flow inputs are those of 765499a, at the same
-thread counts.
+Runs n3 and q3 started again from fresh clones with empty build folders
+at commit 8270cbc, whose flow inputs are those of 765499a, at the same
+thread counts, on a machine about three times as fast. n3 reached the
+clock tree in 18 minutes with the same figures as n1 and n2 (setup +61.41
+ps, hold +13.79 ps). Its route stage at 14 threads took 1 h: global route
+6 min 47 s (721,236 um, 0 overflow, 48 hold buffers), detailed route 52
+min at a peak of 30.5 GB, 36,075 violations after the first pass, as in
+n1, and 0 after the seventh (581,053 um of wire, 925,348 vias). Its final
+report (flow SDC) was n1's: setup -9.38 ps, total -34.75 ps, hold +8.26
+ps, 127 slew violations. Its repair stage (1 h 6 min) found 356 pins over
+the slew margin, resized 243 cells, added 279 buffers on 181 nets and
+gave 1 setup endpoint its SLVT twin; it routed 81,214 nets again (36,715
+violations after the first pass, 0 at the end). Extracted, with the flow
+SDC, setup was +17.66 ps, with 0 slew violations after one more SLVT swap
+(``g_panel[1].u_ranker``), and the worst hold over both corners -2.81 ps,
+which the sign-off run with the functional SDC was to judge. Its sign-off
+run sn1 (``--record``, 6 jobs) had passed lock, placement, size,
+structure, grid, design, crossings and lvs when the machine stopped.
+
+q3 reached the clock tree with q1's figures (setup -4.93 ps, hold +14.16
+ps) and its global route in 9 min 38 s at 7 threads (638,348 um, 58 hold
+buffers, 2.6 GB). Its first detailed route started beside n3's repair
+stage, whose detailed route was then running too: the kernel stopped it
+for memory after 21 minutes (27.7 GB, second pass), and with it the
+script that was to start n3's sign-off. Its second start, alone, had
+passed the first pass (29,635 violations) when the machine stopped, and
+both work folders were lost.
+
+Runs n4 and q4 start again from fresh clones with empty build folders at
+commit e65a6d7, whose flow inputs are those of 765499a, at the same
+thread counts. Each detailed route waits for a lock that only one route
+holds at a time.
