@@ -52,12 +52,13 @@ LEVEL_SDC ?= flow/bogra_bme_flow.sdc constraints/bogra_bme_func.sdc
 LEVEL_ECO ?= flow/bogra_bme_p4/eco.tcl flow/bogra_bme_p4/eco_swap.tcl
 FLOW_CONFIG = $(lastword $(FLOW_CONFIGS))
 
-# The last stage: the four-panel levels repair their routed database (eco),
-# and the speed grade then repairs setup by threshold voltage (vt)
+# The last stage: the four-panel levels repair their routed database (eco);
+# bogra_bme_p4 then repairs hold (hold) and the speed grade setup (vt) by
+# threshold voltage
 ifeq ($(LEVEL),bogra_bme)
 LAST_STAGE = final
 else ifeq ($(LEVEL),bogra_bme_p4)
-LAST_STAGE = eco
+LAST_STAGE = hold
 else
 LAST_STAGE = vt
 endif
@@ -180,6 +181,24 @@ vt: eco
 	    { for file in odb spef; do cp $(RESULTS)/6_final.$$file $(RESULTS)/6_pre_vt.$$file || exit 1; done && \
 	      cp $(STAMPS)/eco.sha $(RESULTS)/6_pre_vt.eco.sha; }; } && \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(LEVEL_VT) RUN_LOG_NAME_STEM=6_vt && \
+	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
+
+# Hold can move the other way in the repair stage, so bogra_bme_p4's last
+# stage gives cells on paths short of hold their slower twin, on a copy of
+# the repair stage's final database and extraction (6_pre_hold), taken
+# once for each run of that stage as its stamp tells, and writes the final
+# report, SPEF, netlist and GDS again.
+LEVEL_HOLD    = flow/bogra_bme_p4/hold.tcl
+HOLD_SECTIONS = $(ECO_SECTIONS)|Hold
+
+.PHONY: hold
+
+hold: eco
+	@$(call stage,hold,eco,$(LEVEL_HOLD),$(HOLD_SECTIONS),$(RESULTS)/6_hold.odb,$(FLOW_DONT_USE),\
+	  { cmp -s $(STAMPS)/eco.sha $(RESULTS)/6_pre_hold.eco.sha || \
+	    { for file in odb spef; do cp $(RESULTS)/6_final.$$file $(RESULTS)/6_pre_hold.$$file || exit 1; done && \
+	      cp $(STAMPS)/eco.sha $(RESULTS)/6_pre_hold.eco.sha; }; } && \
+	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(LEVEL_HOLD) RUN_LOG_NAME_STEM=6_hold && \
 	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
 
 # ---------------------------------------------------------------------------
