@@ -58,6 +58,19 @@ export BME_RESET_SLEW         = 100
 export PRE_DETAIL_PLACE_TCL   = flow/bogra_bme_p4/pre_detail_place.tcl
 
 # ---------------------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------------------
+# Routing every net again in the repair stage moves short paths too: in
+# run n4 one scan path went from +8.3 ps to -2.8 ps of hold at FF. The
+# last stage of this level (flow/bogra_bme_p4/hold.tcl) gives a cell on
+# each path under BME_HOLD_TARGET ps of hold its slower threshold-voltage
+# twin, in up to BME_HOLD_ROUNDS rounds, with no wire changed, and takes
+# back any swap that brings setup under BME_HOLD_SETUP_FLOOR ps.
+export BME_HOLD_TARGET        = 3
+export BME_HOLD_ROUNDS        = 5
+export BME_HOLD_SETUP_FLOOR   = 5
+
+# ---------------------------------------------------------------------------
 # Engineering change
 # ---------------------------------------------------------------------------
 # Run d1 met timing but left 55 pins over the 320 ps slew limit on the
@@ -84,16 +97,3 @@ export BME_ECO_SWAP_MARGIN    = 3
 # away on the next try. Every net is now routed again from the kept
 # guides (BME_ECO_REACH, in um, covers the die).
 export BME_ECO_REACH          = 1000
-
-# ---------------------------------------------------------------------------
-# Hold
-# ---------------------------------------------------------------------------
-# Routing every net again in the repair stage moves short paths too: in
-# run n4 one scan path went from +8.3 ps to -2.8 ps of hold at FF. The
-# last stage of this level (flow/bogra_bme_p4/hold.tcl) gives a cell on
-# each path under BME_HOLD_TARGET ps of hold its slower threshold-voltage
-# twin, in up to BME_HOLD_ROUNDS rounds, with no wire changed, and takes
-# back any swap that brings setup under BME_HOLD_SETUP_FLOOR ps.
-export BME_HOLD_TARGET        = 3
-export BME_HOLD_ROUNDS        = 5
-export BME_HOLD_SETUP_FLOOR   = 5
