@@ -29,21 +29,6 @@ bogra_bme_p4,setup_slack_ns,0.006366
 bogra_bme_p4,synth_cells,74814
 bogra_bme_p4,timed_endpoints,44666
 bogra_bme_p4,wire_length_um,559030
-bogra_bme_p4_1g1,bench_cycles,102877
-bogra_bme_p4_1g1,bench_re_per_panel_cycle,2
-bogra_bme_p4_1g1,bench_result_latency_cycles,153
-bogra_bme_p4_1g1,cell_area_um2,11099.3
-bogra_bme_p4_1g1,core_area_um2,24910.8
-bogra_bme_p4_1g1,die_area_um2,26326.4
-bogra_bme_p4_1g1,excepted_endpoints,0
-bogra_bme_p4_1g1,exceptions,2
-bogra_bme_p4_1g1,hold_slack_ns,0.008419
-bogra_bme_p4_1g1,period_ns,0.909
-bogra_bme_p4_1g1,power_mw,95.2543
-bogra_bme_p4_1g1,setup_slack_ns,0.005189
-bogra_bme_p4_1g1,synth_cells,74814
-bogra_bme_p4_1g1,timed_endpoints,44666
-bogra_bme_p4_1g1,wire_length_um,513624
 bogra_bme_p4_eco1,bench_cycles,102877
 bogra_bme_p4_eco1,bench_re_per_panel_cycle,2
 bogra_bme_p4_eco1,bench_result_latency_cycles,153
@@ -59,3 +44,18 @@ bogra_bme_p4_eco1,setup_slack_ns,0.002103
 bogra_bme_p4_eco1,synth_cells,74662
 bogra_bme_p4_eco1,timed_endpoints,44698
 bogra_bme_p4_eco1,wire_length_um,560278
+bogra_bme_p4_1g1,bench_cycles,102877
+bogra_bme_p4_1g1,bench_re_per_panel_cycle,2
+bogra_bme_p4_1g1,bench_result_latency_cycles,153
+bogra_bme_p4_1g1,cell_area_um2,11029.6
+bogra_bme_p4_1g1,core_area_um2,24910.8
+bogra_bme_p4_1g1,die_area_um2,26326.4
+bogra_bme_p4_1g1,excepted_endpoints,0
+bogra_bme_p4_1g1,exceptions,2
+bogra_bme_p4_1g1,hold_slack_ns,0.01108
+bogra_bme_p4_1g1,period_ns,0.909
+bogra_bme_p4_1g1,power_mw,95.3085
+bogra_bme_p4_1g1,setup_slack_ns,0.009143
+bogra_bme_p4_1g1,synth_cells,74594
+bogra_bme_p4_1g1,timed_endpoints,44666
+bogra_bme_p4_1g1,wire_length_um,506677

@@ -53,25 +53,32 @@ before the mend.
 | Level | Layout with the mend | Signed off | Layout without the mend |
 |---|---|---|---|
 | `bogra_bme` | run m1 | yes, sign-off runs sm1 to sm3 | release 1.0 (run c2) |
-| `bogra_bme_p4`, revision 2 | run n3, not finished | no | release 1.3 (run k4) |
-| `bogra_bme_p4_1g1` | run q3, not finished | no | release 1.2 (run h2) |
+| `bogra_bme_p4`, revision 2 | run n4 | no: sign-off run sn2 fails hold by 2.8 ps at FF | release 1.3 (run k4) |
+| `bogra_bme_p4_1g1` | run q4 | yes, sign-off run sq1 (`--record`), own checks pass | release 1.2 (run h2) |
 
-Only `bogra_bme` has a layout with the mend. The four-panel levels' detailed
-routes take about 28 GB each, so they cannot run beside each other or
-beside another route on this machine (48 GB), and they run one after the
-other. Runs n1 and q1, and then n2 and q2, were lost with their work
-folders before their layouts were finished (runs/abort_mend/record.rst,
-section 6); runs n3 and q3 start again from commit 8270cbc. Until their
-new layouts are signed off, the released layouts of `bogra_bme_p4` and
-`bogra_bme_p4_1g1` carry the fault.
+`bogra_bme` and `bogra_bme_p4_1g1` have signed-off layouts with the mend.
+Runs n4 and q4 started from fresh clones with empty build folders at
+commit e65a6d7, with one detailed route at a time (a four-panel route
+takes about 30 GB). q4's layout passed its sign-off run sq1 (`--record`,
+`SIGNOFF PASS bogra_bme_p4_1g1: 28 passed`; setup +9.1 ps at 0.909 ns,
+hold +11.1 ps) and its own checks; its `--release` run and views have not
+run. n4's repair stage left setup at +17.7 ps and one scan path in panel 1
+at -2.8 ps of hold at FF, and sign-off run sn2 fails on that path alone
+(`SIGNOFF FAIL bogra_bme_p4: 27 passed; failed: slack`). The new last
+stage `make hold` (flow/bogra_bme_p4/hold.tcl) was meant to slow a cell of
+that path by its threshold-voltage twin; on n4 it found no cell that it
+could slow and stops with an error, so `make signoff LEVEL=bogra_bme_p4`
+fails at that stage. The released layout of `bogra_bme_p4` (release 1.3)
+still carries the fault. runs/abort_mend/record.rst, section 6, holds the
+runs.
 
 What is still open or unchecked:
 
-* The new layouts of `bogra_bme_p4` and `bogra_bme_p4_1g1` (runs n3 and
-  q3) have not finished, and their sign-off, own checks and views with the
-  mend have not run. Their RTL passes the bench at each level (sign-off
-  runs v4 and v5), and the proof covers the sequencer that every level
-  shares.
+* `bogra_bme_p4` with the mend (run n4) misses hold by 2.8 ps on one
+  scan path and is not signed off; its hold stage does not yet repair
+  it. Its own checks and views have not run on n4.
+* `bogra_bme_p4_1g1` with the mend (run q4) is signed off by sq1, but its
+  `--release` run and its views have not run, so it is not a release.
 * `ID` reads the same version with and without the mend at every level,
   so firmware cannot tell a mended layout from a released one by `ID`.
 * The memory macros have typical timing views only, so every path that
