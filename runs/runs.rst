@@ -130,6 +130,16 @@ sn1 (record of n3)        4        eco     n/a         n/a        n/a        n/a
 q3 (1g1, clean)           4        cts     -4.9        -7.7       +14.2      n/a       n/a    same as q1
 q3                        4        grt     n/a         n/a        n/a        0         n/a    9.6 min at 7 threads, 2.6 GB
 q3                        4        route   n/a         n/a        n/a        n/a       n/a    stopped: memory; restart lost
+n4 (bogra_bme_p4, clean)  4        cts     +61.4       0          +13.8      n/a       n/a    same as n3
+n4                        4        route   n/a         n/a        n/a        0         0      1 h 12 min DRT, 30.8 GB
+n4                        4        final   -9.4        -34.8      +8.3       n/a       0      flow SDC, 127 slew misses
+n4                        4        eco     +17.7       0          -2.8       n/a       0      flow SDC, extracted
+sn2 (record of n4)        4        eco     +17.7       0          -2.8       n/a       0      SIGNOFF FAIL: slack (hold)
+n4, hold stage            4        hold    +17.7       0          -2.8       n/a       0      no twin found, FLW-9342
+q4 (1g1, clean)           4        cts     -4.9        -7.7       +14.2      n/a       n/a    same as q3
+q4                        4        final   -21.1       -603.3     n/a        n/a       0      61 slew misses
+q4                        4        vt      +8.5        0          +11.1      n/a       0      89 cells to SLVT
+sq1 (record of q4)        4        vt      +9.1        0          +11.1      n/a       0      SIGNOFF PASS 28, own PASS
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
@@ -186,5 +196,5 @@ folders at commit 765499a, n2 at 8 threads to the clock tree and 14 after
 it, q2 at 7; their work folders were lost with the machine, as were n1's
 and q1's (section 6 of that record). Runs n3 and q3 started in the same
 way at commit 8270cbc and were lost too, n3 in its sign-off run sn1 and
-q3 in its detailed route. Runs n4 and q4 start in the same way at commit
-e65a6d7.
+q3 in its detailed route. Runs n4 and q4 started in the same way at
+commit e65a6d7; n4's hold stage ran at e5ac5ac and ab66086.

@@ -202,7 +202,38 @@ script that was to start n3's sign-off. Its second start, alone, had
 passed the first pass (29,635 violations) when the machine stopped, and
 both work folders were lost.
 
-Runs n4 and q4 start again from fresh clones with empty build folders at
-commit e65a6d7, whose flow inputs are those of 765499a, at the same
-thread counts. Each detailed route waits for a lock that only one route
-holds at a time.
+Runs n4 and q4 started again from fresh clones with empty build folders
+at commit e65a6d7, whose flow inputs are those of 765499a, at the same
+thread counts. Each detailed route waited for a lock that only one route
+held at a time. n4 repeated n3 figure for figure: clock tree +61.41 ps
+setup, +13.79 ps hold; detailed route 1 h 12 min, 30.8 GB, 36,075
+violations after the first pass and 0 at the end, 925,348 vias; final
+report -9.38 ps, 127 slew violations; repair stage (1 h 23 min) to +17.66
+ps setup, 0 slew violations and -2.81 ps hold, extracted. q4's detailed
+route took 51 min (29.3 GB, 0 violations at the end), its final report
+-21.14 ps setup at 0.909 ns with 61 slew violations, and its repair and
+threshold-voltage stages ended at +8.53 ps setup and +11.08 ps hold (89
+cells to SLVT).
+
+Sign-off run sq1 of q4 (``--record``, 6 jobs) gave ``SIGNOFF PASS
+bogra_bme_p4_1g1: 28 passed`` (setup +9.1 ps, hold +11.1 ps, 74,594
+synthesized cells, 95.3 mW), and ``make own-checks`` passed on q4. Its
+``--release`` run and ``make views`` have not run.
+
+Sign-off run sn2 of n4 (``--record``) gave ``SIGNOFF FAIL bogra_bme_p4: 27
+passed; failed: slack``: one endpoint of 22,300 misses hold by 2.806 ps
+at FF in the func and shift modes, the scan path from ``QN`` of
+``g_panel[1].u_ranker/pair_sig[25]`` straight into ``SI`` of
+``g_panel[1].u_acc_store/rank_odd_data[35]``, whose clock arrives 29 ps
+later through the accumulator store's clock gate. The repair stage's own
+extracted report had shown the same -2.81 ps; its final report, +9.57 ps,
+had not. Its figures are not in runs/signoff.csv. The stage ``make hold``
+(flow/bogra_bme_p4/hold.tcl), added for it, gives a cell of each short
+path its slower threshold-voltage twin; on n4 it found no twin of the
+launching register, since the flow loads no RVT library, and stopped with
+an error (FLW-9342). A first start of that stage ran the repair stage
+again, because an empty line of the new settings section fell into the
+repair stage's digest; it was stopped while loading, the section was
+moved, and the repair stage's stamp was written again with ``make eco
+ORFS=true`` over its unchanged results. n4's own checks and views have
+not run.

@@ -218,8 +218,9 @@ N failed`.
 own checks and then the sign-off command. The flow stages are `make
 synth`, `floorplan`, `place`, `cts`, `route` and `final`, then `eco` for
 the four-panel levels (a repair on the routed database that routes every
-net again, about an hour and 28 GB) and `vt` for the speed grade, each
-with `LEVEL=`. Each reruns when the content of its inputs changes. Run m1
+net again, about an hour and 28 GB), then `hold` for `bogra_bme_p4`
+(threshold-voltage swaps for hold; it fails on run n4, see Status) and
+`vt` for the speed grade, each with `LEVEL=`. Each reruns when the content of its inputs changes. Run m1
 of `bogra_bme` took 3 h 25 min to GDS at `NUM_CORES=4`, 2 h 24 min of it in
 detailed routing. A detailed route of a four-panel level takes about 28 GB,
 so two of them do not fit in 48 GB together. `make views`, `make picture`,
