@@ -188,18 +188,22 @@ vt: eco
 # the repair stage's final database and extraction (6_pre_hold), taken
 # once for each run of that stage as its stamp tells, and writes the final
 # report, SPEF, netlist and GDS again.
+# The slower twin of an LVT cell is RVT, which the earlier stages do not
+# load: this stage, its final report and its GDS load the flavours of
+# HOLD_VTS (LEF, Liberty at both corners, GDS), which enter its digest.
 LEVEL_HOLD    = flow/bogra_bme_p4/hold.tcl
 HOLD_SECTIONS = $(ECO_SECTIONS)|Hold
+HOLD_VTS      = LVT SLVT RVT
 
 .PHONY: hold
 
 hold: eco
-	@$(call stage,hold,eco,$(LEVEL_HOLD),$(HOLD_SECTIONS),$(RESULTS)/6_hold.odb,$(FLOW_DONT_USE),\
+	@$(call stage,hold,eco,$(LEVEL_HOLD),$(HOLD_SECTIONS),$(RESULTS)/6_hold.odb,$(FLOW_DONT_USE) / $(HOLD_VTS),\
 	  { cmp -s $(STAMPS)/eco.sha $(RESULTS)/6_pre_hold.eco.sha || \
 	    { for file in odb spef; do cp $(RESULTS)/6_final.$$file $(RESULTS)/6_pre_hold.$$file || exit 1; done && \
 	      cp $(STAMPS)/eco.sha $(RESULTS)/6_pre_hold.eco.sha; }; } && \
-	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(LEVEL_HOLD) RUN_LOG_NAME_STEM=6_hold && \
-	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_report do-gds)
+	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ASAP7_USE_VT='$(HOLD_VTS)' run RUN_SCRIPT=$(LEVEL_HOLD) RUN_LOG_NAME_STEM=6_hold && \
+	  $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' ASAP7_USE_VT='$(HOLD_VTS)' do-6_report do-gds)
 
 # ---------------------------------------------------------------------------
 # Checks

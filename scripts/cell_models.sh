@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# cell_models.sh : ASAP7 gate models for Icarus, LVT and SLVT
+# cell_models.sh : ASAP7 gate models for Icarus, LVT, SLVT and RVT
 # ===========================================================================
 # Usage: scripts/cell_models.sh OUTPUT_FOLDER
 set -euo pipefail
@@ -25,8 +25,9 @@ for source in "${sources[@]}"; do
 done
 
 # The kit ships RVT models only. The LVT and SLVT cells have the same
-# function, so each flavour is the RVT text under its own cell names. The
-# UDPs are guarded by ifdef, so the second copy skips them.
+# function, so each flavour is the RVT text under its own cell names, and
+# RVT is the text as shipped, edited as below. The UDPs are guarded by
+# ifdef, so the later copies skip them.
 #
 # The clock gates' ifnone path lines go, because Icarus reports each of
 # them and they carry no function.
@@ -34,7 +35,7 @@ done
 # Flops and latches get 10 ps on their outputs. The clock tree has no delay
 # in this simulation, so a flop behind more buffers would otherwise see its
 # clock edge after its neighbour's new data (a race, not a hold check).
-for flavour in L SL; do
+for flavour in L SL R; do
   target="$out/asap7_${flavour}.v"
   {
     echo "// ==========================================================================="
@@ -54,4 +55,4 @@ if [[ $delayed -lt 20 ]]; then
   echo "cell_models: only $delayed flop and latch outputs found in the kit's models" >&2
   exit 1
 fi
-echo "cell_models: $out/asap7_L.v and asap7_SL.v ($delayed sequential outputs delayed)"
+echo "cell_models: $out/asap7_L.v, asap7_SL.v and asap7_R.v ($delayed sequential outputs delayed)"

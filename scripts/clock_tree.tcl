@@ -123,7 +123,7 @@ if {[catch {
 
   define_corners {*}[dict keys $corners]
   dict for {corner tag} $corners {
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT SLVT RVT} {
       foreach family {AO INVBUF OA SEQ SIMPLE} {
         set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*]
         if {[llength $files] != 1} {

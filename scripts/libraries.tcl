@@ -2,11 +2,12 @@
 # libraries.tcl : kit libraries of one corner for the own scripts
 # ===========================================================================
 
-# LVT and SLVT standard cells of the corner (SS, TT or FF) and the macros'
-# views, which are typical only
+# LVT, SLVT and RVT standard cells of the corner (SS, TT or FF) and the
+# macros' views, which are typical only. RVT holds the slower twins that
+# bogra_bme_p4's hold stage may place.
 proc read_corner_libraries {corner} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     foreach family {AO INVBUF OA SEQ SIMPLE} {
       set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
       if {[llength $files] != 1} {

@@ -200,7 +200,7 @@ EOF
 start=$SECONDS
 iverilog -g2012 -o "$work/reset_xsim.vvp" -s reset_xsim_tb \
   "$work/reset_xsim_tb.v" "$netlist" macros/*.v \
-  "$work/models/asap7_L.v" "$work/models/asap7_SL.v" >"$work/compile.log" 2>&1 \
+  "$work/models/asap7_L.v" "$work/models/asap7_SL.v" "$work/models/asap7_R.v" >"$work/compile.log" 2>&1 \
   || { grep -i -m 10 error "$work/compile.log"; fail "Icarus could not build the netlist, see $work/compile.log"; }
 
 vvp -n "$work/reset_xsim.vvp" >"$work/simulation.log" 2>&1

@@ -40,7 +40,7 @@ python3 scripts/scan_shift_tb.py --top "$level" "$netlist" "$work/scan_shift_tb.
 # ---------------------------------------------------------------------------
 iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
   "$work/scan_shift_tb.v" "$netlist" macros/*.v \
-  "$work/models/asap7_L.v" "$work/models/asap7_SL.v" >"$work/compile.log" 2>&1 \
+  "$work/models/asap7_L.v" "$work/models/asap7_SL.v" "$work/models/asap7_R.v" >"$work/compile.log" 2>&1 \
   || { grep -i -m 10 error "$work/compile.log"; fail "Icarus could not build the netlist, see $work/compile.log"; }
 
 # Four runs side by side, with core_rst_n and axi_rst_n each held asserted

@@ -18,6 +18,19 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_pre_hold.odb 6_pre_eco.sdc
+# The Makefile gives this stage the RVT flavour as well (its Liberty at
+# both corners comes with the load): the cells of each flavour's LEF that
+# the database does not hold yet are read into it, so that a swap can find
+# its twin, and the final database carries them to the report and GDS.
+foreach lef $::env(ADDITIONAL_LEFS) {
+  set lib_name [file rootname [file tail $lef]]
+  if {[string match asap7sc7p5t_28_*_1x_* $lib_name] && [[ord::get_db] findLib $lib_name] eq "NULL"} {
+    read_lef -library $lef
+  }
+}
+if {[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] eq "NULL"} {
+  utl::error FLW 9344 "HOLD: the RVT cells are not loaded (ASAP7_USE_VT is $::env(ASAP7_USE_VT))"
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
@@ -29,9 +42,27 @@ proc hold_paths {} {
     -slack_max [sta::time_sta_ui [expr {$::env(BME_HOLD_TARGET) * 1e-12}]]]
 }
 
+# Worst slack over the worst path of every path group. After a swap on a
+# database whose pin slacks had been read, sta::worst_slack_cmd max gave
+# -603 ps on run n4 where every group's worst path stayed at +17.66 ps (an
+# out-of-date incremental figure), so the stage reads the paths themselves.
+proc worst_slack {min_max} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $min_max -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 9345 "HOLD: no $min_max path is timed"
+  }
+  return [sta::time_ui_sta $worst]
+}
+
 proc hold_report {when} {
   utl::report [format "HOLD %-7s setup %.2f ps, hold %.2f ps, %d endpoints under %s ps of hold" \
-    $when [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    $when [expr {[worst_slack max] * 1e12}] [expr {[worst_slack min] * 1e12}] \
     [llength [hold_paths]] $::env(BME_HOLD_TARGET)]
 }
 
@@ -47,7 +78,7 @@ proc slower_twin {master} {
 }
 
 hold_report before
-set setup_before [sta::worst_slack_cmd max]
+set setup_before [worst_slack max]
 set floor [expr {min($setup_before, $::env(BME_HOLD_SETUP_FLOOR) * 1e-12)}]
 
 set db [ord::get_db]
@@ -92,14 +123,14 @@ for {set round 1} {$round <= $::env(BME_HOLD_ROUNDS)} {incr round} {
       set slack_before [get_property [get_pins $endpoint] slack_min]
       $inst swapMaster $twin_master
       set slack_after [get_property [get_pins $endpoint] slack_min]
-      if {[sta::worst_slack_cmd max] < $floor || $slack_after <= $slack_before} {
+      if {[worst_slack max] < $floor || $slack_after <= $slack_before} {
         $inst swapMaster [$db findMaster $master]
         utl::report "HOLD: $name $master -> $twin taken back (setup or no gain)"
         continue
       }
       puts $swaps [list $name $master $twin]
       utl::report [format "HOLD: %s %s -> %s, %s hold %.2f -> %.2f ps" $name $master $twin \
-        $endpoint [expr {$slack_before * 1e12}] [expr {$slack_after * 1e12}]]
+        $endpoint $slack_before $slack_after]
       incr swapped
       incr round_swaps
       set done 1
@@ -118,10 +149,10 @@ close $swaps
 utl::report "HOLD: $swapped cells given their slower twin in all"
 hold_report after
 
-if {[sta::worst_slack_cmd min] < 0} {
-  utl::error FLW 9342 [format "HOLD: hold is still %.2f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+if {[worst_slack min] < 0} {
+  utl::error FLW 9342 [format "HOLD: hold is still %.2f ps" [expr {[worst_slack min] * 1e12}]]
 }
-if {[sta::worst_slack_cmd max] < $floor} {
+if {[worst_slack max] < $floor} {
   utl::error FLW 9343 "HOLD: the swaps bring setup under the floor"
 }
 
