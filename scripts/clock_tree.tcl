@@ -123,9 +123,11 @@ if {[catch {
 
   define_corners {*}[dict keys $corners]
   dict for {corner tag} $corners {
+    # The releases that the flow's platform reads: the kit also holds a
+    # later SIMPLE RVT FF library, which the flow does not use.
     foreach vt {LVT SLVT RVT} {
-      foreach family {AO INVBUF OA SEQ SIMPLE} {
-        set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*]
+      foreach family {AO INVBUF OA SEQ SIMPLE} release {211120 220122 211120 220123 211120} {
+        set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${release}.lib*]
         if {[llength $files] != 1} {
           error "expected one $family $vt $tag library in $lib_dir, found [llength $files]"
         }
