@@ -65,10 +65,13 @@ export PRE_DETAIL_PLACE_TCL   = flow/bogra_bme_p4/pre_detail_place.tcl
 # last stage of this level (flow/bogra_bme_p4/hold.tcl) gives a cell on
 # each path under BME_HOLD_TARGET ps of hold its slower threshold-voltage
 # twin, in up to BME_HOLD_ROUNDS rounds, with no wire changed, and takes
-# back any swap that brings setup under BME_HOLD_SETUP_FLOOR ps.
-export BME_HOLD_TARGET        = 3
+# back any swap that brings setup under BME_HOLD_SETUP_FLOOR ps. The
+# target of 10 ps covers the 6 ps by which hold is assumed to read worse
+# in flat timing at a chip top (integration notes, section 4) with 4 ps
+# to spare; with 3 ps, run n4 ended at +4.8 ps.
+export BME_HOLD_TARGET        = 10
 export BME_HOLD_ROUNDS        = 5
-export BME_HOLD_SETUP_FLOOR   = 5
+export BME_HOLD_SETUP_FLOOR   = 10
 
 # ---------------------------------------------------------------------------
 # Engineering change
