@@ -85,25 +85,32 @@ set db [ord::get_db]
 set swaps [open $::env(RESULTS_DIR)/6_hold_swap.txt w]
 set swapped 0
 for {set round 1} {$round <= $::env(BME_HOLD_ROUNDS)} {incr round} {
-  set paths [hold_paths]
-  if {![llength $paths]} {
+  # A swap rebuilds the timing graph, which leaves earlier path objects
+  # dangling (reading one crashed the timer on run n4), so a round keeps
+  # the endpoints' names and finds each endpoint's path again before it
+  # acts, and keeps the path's cells as database instances.
+  set endpoints [lmap path [hold_paths] {get_full_name [get_property $path endpoint]}]
+  if {![llength $endpoints]} {
     break
   }
   set round_swaps 0
-  foreach path $paths {
-    set endpoint [get_full_name [get_property $path endpoint]]
-    # Driver pins of the data path, nearest the endpoint first
+  foreach endpoint $endpoints {
+    set path [find_timing_paths -path_delay min -to [get_pins $endpoint]]
+    if {[get_property $path slack] >= $::env(BME_HOLD_TARGET)} {
+      continue
+    }
+    # Driving cells of the data path, nearest the endpoint first
     set drivers {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
         continue
       }
-      set drivers [linsert $drivers 0 $pin]
+      set drivers [linsert $drivers 0 [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
     }
+    unset path
     set done 0
-    foreach pin $drivers {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    foreach inst $drivers {
       set name [$inst getName]
       if {[string match clkbuf* $name] || [string match clkload* $name]} {
         continue
