@@ -259,7 +259,11 @@ The hold margin is the same 15 ps. On this level routing took 7.2 ps of
 it and sign-off read the same hold as the flow (run d1); the repair on the
 routed database gave 1.6 ps back (run d3, +9.4 ps at FF in sign-off run
 sp7). With the assumed 6 ps for flat timing at a chip top, 3.4 ps of the
-margin is left. The static IR drop is 0.93% (6.5 mV) on VDD and
+margin is left. On run n4, the layout of revision 2 with the abort mend,
+one scan path inside panel 1 ends at +4.8 ps at FF (sign-off run sn4),
+after the level's hold stage gave its launching register the RVT twin:
+the assumed 6 ps would take it 1.2 ps into the 8 ps uncertainty, so a top
+that uses this layout should time that path flat. The static IR drop is 0.93% (6.5 mV) on VDD and
 0.91% on VSS (run sp7) with the workload's 86.7 mW, 68.1 mW of
 it in the macros.
 

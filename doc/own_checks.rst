@@ -69,7 +69,8 @@ Sign-off run for views    ``build/signoff/bogra_bme``     ``build/signoff/bogra_
 =============
 
 ``clock_tree.tcl`` reads the database in OpenROAD at three corners (SS, TT
-and FF) with the LVT and SLVT libraries of the kit and the typical views of
+and FF) with the LVT, SLVT and RVT libraries of the kit (each family at
+the release that the flow reads) and the typical views of
 ``fakeregfile_128x64`` and ``fakeram7_128x64``. It sets
 ``clock_tree_built`` and reads the functional constraints, so the clocks
 are propagated and the derates, drivers and port budgets are those that
@@ -147,7 +148,9 @@ file (AXI and core sides) and the sequencer have no clock gate, and the
 design has no synchronizer.
 
 The cell models are the kit's RVT models, renamed to the LVT and SLVT cells
-at run time in the build folder by ``cell_models.sh``. The macros use the
+at run time in the build folder by ``cell_models.sh``, which also writes
+the RVT cells under their own names with the same edits (the hold stage
+of ``bogra_bme_p4`` places RVT cells). The macros use the
 models in ``macros/``. The simulation has no delays except 10 ps on the
 outputs of flops and latches, which keeps the flops behind longer clock
 branches from taking a neighbour's new data.

@@ -140,6 +140,11 @@ q4 (1g1, clean)           4        cts     -4.9        -7.7       +14.2      n/a
 q4                        4        final   -21.1       -603.3     n/a        n/a       0      61 slew misses
 q4                        4        vt      +8.5        0          +11.1      n/a       0      89 cells to SLVT
 sq1 (record of q4)        4        vt      +9.1        0          +11.1      n/a       0      SIGNOFF PASS 28, own PASS
+n4, hold stage (RVT)      4        hold    +17.7       0          +4.8       n/a       0      1 register to RVT
+sn3 (record of n4)        4        hold    +17.7       0          +4.8       n/a       0      SIGNOFF PASS 28, own PASS
+sq2 (release, q4)         4        vt      +9.1        0          +11.1      n/a       0      SIGNOFF PASS 29, release bars
+n4, hold at 10 ps         4        hold    +17.7       0          +4.8       n/a       0      2 cells to RVT
+sn4 (record of n4)        4        hold    +17.7       0          +4.8       n/a       0      SIGNOFF PASS 28, own PASS
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
@@ -197,4 +202,8 @@ it, q2 at 7; their work folders were lost with the machine, as were n1's
 and q1's (section 6 of that record). Runs n3 and q3 started in the same
 way at commit 8270cbc and were lost too, n3 in its sign-off run sn1 and
 q3 in its detailed route. Runs n4 and q4 started in the same way at
-commit e65a6d7; n4's hold stage ran at e5ac5ac and ab66086.
+commit e65a6d7; n4's hold stage ran at e5ac5ac and ab66086, and again,
+with the RVT flavour loaded, at 8a36a33, and with a target of 10 ps at
+1ac8294. Sign-off runs sn3 and sn4 are n4's records at 8a36a33 and
+1ac8294, and sq2 q4's release run at 8180b94; runs/release.rst lists the
+release runs of both layouts.

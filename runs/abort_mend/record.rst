@@ -237,3 +237,59 @@ repair stage's digest; it was stopped while loading, the section was
 moved, and the repair stage's stamp was written again with ``make eco
 ORFS=true`` over its unchanged results. n4's own checks and views have
 not run.
+
+The hold stage found no twin because the flow loads LVT and SLVT only,
+and the twin of an LVT register is RVT. From commit 8a36a33 the Makefile
+gives that stage, its final report and its GDS the flavours LVT, SLVT and
+RVT (``ASAP7_USE_VT``, part of the stage's digest), and hold.tcl reads the
+RVT LEF into the database before it swaps. A trial on n4's database
+(outside the flow) had shown two things first: the RVT twin of the
+launching register ``g_panel[1].u_ranker/pair_sig[25]`` takes the path
+from -2.81 to +4.83 ps at FF, with the register's worst setup path at
++369.6 ps; and after a swap on a database whose pin slacks had been read,
+``sta::worst_slack_cmd max`` gave -603 ps while every path group's worst
+path stayed at +17.66 ps. The stage therefore reads the worst slack from
+each path group's worst path. At 8a36a33 the stage ran on n4 in 12
+minutes, the final report and GDS included: one register to RVT, setup
++17.66 ps and hold +4.83 ps over both corners (extracted, flow SDC), no
+endpoint under 3 ps of hold, no cell moved and no wire changed.
+
+Sign-off run sn3 of n4 (``--record``, 8 jobs, 34 minutes) gave ``SIGNOFF
+PASS bogra_bme_p4: 28 passed``: setup +17.7 ps func at 1.0 ns, hold +4.8
+ps at FF, 74,725 synthesized cells, 86.7 mW, 581,649 um of wire. The
+first ``make own-checks`` on n4
+failed its clock check, which reads every flavour's Liberty and now found
+two SIMPLE RVT FF libraries in the kit (releases 211120 and 250407); the
+own scripts now read each family at the release that the flow reads
+(commit 2ddc034); run again there, they passed.
+
+n4's +4.8 ps lies under the 6 ps by which hold is assumed to read worse in
+flat timing at a chip top (integration notes, section 4), so the stage's
+target became 10 ps, with setup kept at 10 ps or more (commit f3be591).
+Its first run at that target stopped in the timer (an assertion, signal
+6) when it read a path found before its first swap, which had rebuilt the
+timing graph; from commit 1ac8294 the stage finds each endpoint's path
+again before it acts. At 1ac8294 it gave two cells their RVT twin: an
+inverter between the register file's done toggle and its ``axi_clk``
+sampling register (+9.57 to +16.01 ps) and the ranker register as before
+(-2.81 to +4.83 ps). It then warned (FLW-9341) that no cell of the scan
+path could be slowed further, since its only cell is that register, and
+ended at setup +17.66 ps and hold +4.83 ps, one endpoint under 10 ps. A
+delay cell on that ``SI`` net, placed and routed as an ECO on the routed
+database, would take it higher; that has not been done.
+
+Sign-off run sn4 of n4 at 1ac8294 (``--record``, 8 jobs, 25 minutes) gave
+``SIGNOFF PASS bogra_bme_p4: 28 passed``, with the figures of sn3: setup
++17.7 ps func at 1.0 ns, hold +4.8 ps at FF, 74,725 synthesized cells,
+86.7 mW. Its rows replace sn3's in runs/signoff.csv. ``make own-checks``
+passed beside it (clock insertion 314.8 ps and skew 50.7 ps at SS, SLVT
+2.78%), and after it ``make views SIGNOFF_RUN=build/signoff/sn4`` passed
+its checks, ``make loop-report`` wrote runs/bogra_bme_p4/accumulator_loop.txt
+(256 endpoints, worst +130.1 ps) and ``make picture`` its layout picture.
+
+Sign-off run sq2 of q4 (``--release`` at 8180b94, 6 jobs) gave ``SIGNOFF
+PASS bogra_bme_p4_1g1: 29 passed``, the release bars met and nothing open.
+``make views LEVEL=bogra_bme_p4_1g1 SIGNOFF_RUN=build/signoff/sq1``
+passed its checks on q4, ``make loop-report`` wrote
+runs/bogra_bme_p4_1g1/accumulator_loop.txt (256 endpoints at 0.909 ns,
+worst +134.1 ps) and ``make picture`` its layout picture.

@@ -33,8 +33,9 @@ layout). Each level has its own work folder.
 The picture shows the final layout of `bogra_bme` (run m1) with the
 supply grid and the routing hidden (scripts/layout_picture.tcl): each
 panel's cells, its two accumulator macros, the sequence store and the
-shared logic in grey. The four-panel layout of release 1.1 (run d3) is in
-runs/bogra_bme_p4/layout.png.
+shared logic in grey. The four-panel layouts with the mend are in
+runs/bogra_bme_p4/layout.png (run n4) and
+runs/bogra_bme_p4_1g1/layout.png (run q4).
 
 ## Status
 
@@ -52,40 +53,52 @@ before the mend.
 
 | Level | Layout with the mend | Signed off | Layout without the mend |
 |---|---|---|---|
-| `bogra_bme` | run m1 | yes, sign-off runs sm1 to sm3 | release 1.0 (run c2) |
-| `bogra_bme_p4`, revision 2 | run n4 | no: sign-off run sn2 fails hold by 2.8 ps at FF | release 1.3 (run k4) |
-| `bogra_bme_p4_1g1` | run q4 | yes, sign-off run sq1 (`--record`), own checks pass | release 1.2 (run h2) |
+| `bogra_bme` | run m1 | yes, sign-off runs sm1 to sm3 (release 1.4) | release 1.0 (run c2) |
+| `bogra_bme_p4`, revision 2 | run n4 | yes, sign-off run sn4 (`--record`), own checks pass, views pass | release 1.3 (run k4) |
+| `bogra_bme_p4_1g1` | run q4 | yes, sign-off runs sq1 (`--record`) and sq2 (`--release`), own checks pass, views pass | release 1.2 (run h2) |
 
-`bogra_bme` and `bogra_bme_p4_1g1` have signed-off layouts with the mend.
-Runs n4 and q4 started from fresh clones with empty build folders at
-commit e65a6d7, with one detailed route at a time (a four-panel route
-takes about 30 GB). q4's layout passed its sign-off run sq1 (`--record`,
-`SIGNOFF PASS bogra_bme_p4_1g1: 28 passed`; setup +9.1 ps at 0.909 ns,
-hold +11.1 ps) and its own checks; its `--release` run and views have not
-run. n4's repair stage left setup at +17.7 ps and one scan path in panel 1
-at -2.8 ps of hold at FF, and sign-off run sn2 fails on that path alone
-(`SIGNOFF FAIL bogra_bme_p4: 27 passed; failed: slack`). The new last
-stage `make hold` (flow/bogra_bme_p4/hold.tcl) was meant to slow a cell of
-that path by its threshold-voltage twin; on n4 it found no cell that it
-could slow and stops with an error, so `make signoff LEVEL=bogra_bme_p4`
-fails at that stage. The released layout of `bogra_bme_p4` (release 1.3)
-still carries the fault. runs/abort_mend/record.rst, section 6, holds the
-runs.
+Every level now has a signed-off layout with the mend. Runs n4 and q4
+started from fresh clones with empty build folders at commit e65a6d7,
+with one detailed route at a time (a four-panel route takes about 30 GB).
+q4's layout passed sign-off run sq1 (`--record`, `SIGNOFF PASS
+bogra_bme_p4_1g1: 28 passed`; setup +9.1 ps at 0.909 ns, hold +11.1 ps),
+its `--release` run sq2 at commit 8180b94 (`SIGNOFF PASS
+bogra_bme_p4_1g1: 29 passed`), its own checks and its views. n4's repair
+stage left one scan path in panel 1 at -2.8 ps of hold at FF (sign-off
+run sn2 failed on it alone). The last stage of `bogra_bme_p4`, `make
+hold` (flow/bogra_bme_p4/hold.tcl), gives a cell of each path short of
+hold its slower threshold-voltage twin on the routed layout, with no
+wire changed. With the RVT flavour loaded for it (commit 8a36a33) it
+gave the launching register its RVT twin, which took the path to +4.8
+ps (sign-off run sn3 passed). At commit 1ac8294, with a target of 10 ps,
+it also slowed an inverter of the register file's done toggle (+9.6 to
++16.0 ps); the scan path stays at +4.8 ps, since its only cell, the
+register, has no slower twin. Sign-off run sn4 then passed (`SIGNOFF
+PASS bogra_bme_p4: 28 passed`; setup +17.7 ps, hold +4.8 ps), and so did
+the own checks and views.
+runs/abort_mend/record.rst, section 6, holds the runs. The released
+layouts of the four-panel levels (releases 1.2 and 1.3) still carry the
+fault.
 
 What is still open or unchecked:
 
-* `bogra_bme_p4` with the mend (run n4) misses hold by 2.8 ps on one
-  scan path and is not signed off; its hold stage does not yet repair
-  it. Its own checks and views have not run on n4.
-* `bogra_bme_p4_1g1` with the mend (run q4) is signed off by sq1, but its
-  `--release` run and its views have not run, so it is not a release.
+* `bogra_bme_p4` with the mend (run n4) has its sign-off with
+  `--record` (sn4), but not yet a `--release` run or a `make signoff` at
+  a release commit, so it is not a release; nor is `bogra_bme_p4_1g1`
+  (run q4) until `make signoff` runs at a release commit.
+* n4's hold slack, +4.8 ps at FF on one scan path after the SDC's 8 ps
+  of hold uncertainty, is the smallest of the levels and under the 6 ps
+  of hold loss assumed for flat timing at a chip top (below), which would
+  take 1.2 ps of the uncertainty. The hold stage cannot slow that path
+  further (its one cell is already RVT); a delay cell on the `SI` net,
+  placed and routed as an ECO on the routed database, would.
 * `ID` reads the same version with and without the mend at every level,
   so firmware cannot tell a mended layout from a released one by `ID`.
 * The memory macros have typical timing views only, so every path that
   touches them is an estimate, and so are the macros' power and IR drop.
-* The 6 ps of hold loss in flat timing at a chip top, inside the 15 ps
-  hold margin of every level, is an assumption from the sign-off
-  command's notes on ASAP7 blocks; there is no top to measure it on.
+* The 6 ps of hold loss in flat timing at a chip top is an assumption
+  from the sign-off command's notes on ASAP7 blocks; there is no top to
+  measure it on.
 * Mutants that survive the bench are argued unobservable at the ports in
   doc/verification.rst. The wrap of `SWEEP_COUNT` after 65,536 sweeps is
   not simulated (about 10 million cycles), and the random runs never
@@ -100,7 +113,9 @@ block.
 
 CI (`make ci`) passed on a clean clone at commit 765499a with an empty
 HOME: `ci: 16 passed, 0 failed`, in 53 minutes beside run n1's detailed
-route. The later commits change records, documents and runs/signoff.csv.
+route. The later commits change records, documents, runs/signoff.csv,
+the hold stage of `bogra_bme_p4` and the own-check scripts, none of which
+CI runs; CI has not been run again on a clean clone since.
 
 ## Releases
 
@@ -120,27 +135,30 @@ eco/eco1 outside the build and CI, and run at commit 55b5df7.
 ## Targets and results
 
 The targets are the specification's, from the locked limits of each level.
-The figures of `bogra_bme` come from run m1 (release 1.4, with the abort
-mend), those of `bogra_bme_p4` revision 2 from run k4 (release 1.3) and
-those of the speed grade from run h2 (release 1.2); the last two layouts
-carry the abort fault. The speed grade is timed at its own clocks (0.909
+The figures of every level come from its layout with the abort mend: run
+m1 for `bogra_bme` (release 1.4), run n4 for `bogra_bme_p4` revision 2
+and run q4 for the speed grade, with their sign-off runs sm1, sn4 and sq1
+and their own checks. The speed grade is timed at its own clocks (0.909
 and 1.818 ns). runs/runs.rst holds the run table, and runs/ the records.
 
-| Target | Limit | `bogra_bme` (run m1) | `bogra_bme_p4` revision 2 (run k4) | `bogra_bme_p4_1g1` at 0.909 ns (run h2) |
+| Target | Limit | `bogra_bme` (run m1) | `bogra_bme_p4` revision 2 (run n4) | `bogra_bme_p4_1g1` at 0.909 ns (run q4) |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV | slack at least 0 | +76.4 ps func, +4,767 ps shift (sm1) | +2.1 ps func, +1,848.6 ps shift (se6) | +5.2 ps func, +1,847.6 ps shift (sg3) |
-| Hold at SS, TT and FF | slack at least 0 | +7.9 ps, FF (sm1) | +9.2 ps, FF (se6) | +8.4 ps, FF (sg3) |
-| Core clock insertion, skew at SS | at most 350 ps, 80 ps | 300.9 ps, 40.2 ps (m1, own clock check) | 326.1 ps, 54.1 ps (k4, own clock check) | 321.1 ps, 57.7 ps (h2, own clock check) |
-| Throughput | at least 1.99 subcarriers per panel per cycle | 2.0000 (bench workload, sm1) | 2.0000 (bench workload, se6) | 2.0000 (bench workload, sg3) |
-| Result latency | at most 300 cycles | 153 cycles, 153 to 158 by the last burst's end (bench, sm1) | 153 cycles (bench, se6) | 153 cycles (bench, sg3) |
-| Cells | planned 50,000 and 75,000; sign-off's bar 1.5 times that, 75,000 and 112,500 | 54,715 logic cells of 58,399 synthesized (bar 75,000), 63,248 placed (sm1) | 74,662 synthesized, 81,701 placed (se6) | 74,823 synthesized (h2) |
-| Outline | at most 20,408 and 26,327 um2, 1.5:1, about 53% at the start | 20,407 um2, 56.0% final (sm1) | 26,326 um2 (se6) | 26,326 um2, 51.0% at the start, 55.5% final (h2) |
-| Static IR drop | at most 3% per rail | 1.83% VDD, 0.85% VSS (sm1) | 0.93% VDD, 0.91% VSS (se6) | 0.93% VDD, 0.99% VSS (sg3) |
-| SLVT share | at most 25% of cells | 2.63% (m1, own Vt check) | 2.74% (k4, own Vt check) | 3.40% (h2, own Vt check) |
-| Routing | M2 to M7 signals, M8 and M9 power | met, 0 violations, 0 opens (sm1) | met (se6) | met (sg3) |
-| DRC, LVS | no error beyond a stock block's | pass (sm1) | pass (se6) | pass (sg3) |
-| Power, workload | reported | 66.7 mW (sm1) | 86.8 mW, macros 68.1 mW (se6) | 95.3 mW, macros 74.8 mW (sg3) |
-| Max slew at SS | at most 320 ps (Liberty) | met, worst 313.7 ps (sm1) | met (se6) | met, worst 289 ps (sg3) |
+| Setup at SS, 5% OCV | slack at least 0 | +76.4 ps func, +4,767 ps shift (sm1) | +17.7 ps func, +1,834.7 ps shift (sn4) | +9.1 ps func, +1,842.0 ps shift (sq1) |
+| Hold at SS, TT and FF | slack at least 0 | +7.9 ps, FF (sm1) | +4.8 ps, FF (sn4) | +11.1 ps, FF (sq1) |
+| Core clock insertion, skew at SS | at most 350 ps, 80 ps | 300.9 ps, 40.2 ps (m1, own clock check) | 314.8 ps, 50.7 ps (n4, own clock check) | 314.6 ps, 49.6 ps (q4, own clock check) |
+| Throughput | at least 1.99 subcarriers per panel per cycle | 2.0000 (bench workload, sm1) | 2.0000 (bench workload, sn4) | 2.0000 (bench workload, sq1) |
+| Result latency | at most 300 cycles | 153 cycles, 153 to 158 by the last burst's end (bench, sm1) | 153 cycles (bench, sn4) | 153 cycles (bench, sq1) |
+| Cells | planned 50,000 and 75,000; sign-off's bar 1.5 times that, 75,000 and 112,500 | 54,715 logic cells of 58,399 synthesized (bar 75,000), 63,248 placed (sm1) | 70,054 logic cells of 74,725 synthesized, 81,282 placed (sn4) | 69,935 logic cells of 74,594 synthesized, 77,792 placed (sq1) |
+| Outline | at most 20,408 and 26,327 um2, 1.5:1, about 53% at the start | 20,407 um2, 56.0% final (sm1) | 26,326 um2, 52.4% at the start, 55.5% final (n4, sn4) | 26,326 um2, 50.9% at the start, 55.2% final (q4, sq1) |
+| Static IR drop | at most 3% per rail | 1.83% VDD, 0.85% VSS (sm1) | 1.05% VDD, 0.82% VSS (sn4) | 0.93% VDD, 0.99% VSS (sq1) |
+| SLVT share | at most 25% of cells | 2.63% (m1, own Vt check) | 2.78% (n4, own Vt check) | 3.36% (q4, own Vt check) |
+| Routing | M2 to M7 signals, M8 and M9 power | met, 0 violations, 0 opens (sm1) | met, 0 violations, 0 opens (sn4) | met, 0 violations, 0 opens (sq1) |
+| DRC, LVS | no error beyond a stock block's | pass (sm1) | pass (sn4) | pass (sq1) |
+| Power, workload | reported | 66.7 mW (sm1) | 86.7 mW, macros 68.1 mW (sn4) | 95.3 mW, macros 74.8 mW (sq1) |
+| Max slew at SS | at most 320 ps (Liberty) | met, worst 313.7 ps (sm1) | met, worst 296.6 ps (sn4) | met, worst 298.7 ps (sq1) |
+
+The released layouts without the mend (releases 1.1 to 1.3) have their
+figures in runs/release.rst and the integration notes.
 
 The Cells row gives the planned size that the locked limits hold. The
 sign-off command fails its size check above 1.5 times it, counting logic
@@ -149,16 +167,17 @@ cells without buffers and ties.
 ## Results of the statement of work
 
 * The directed zero-power sweep (bench `+test=zp_directed`) is bit-exact
-  against the reference model on the RTL and on the final netlist of run
-  m1 (the bench and gate-level checks of sign-off run sm1), and was on the
-  layouts of releases 1.1 to 1.3 (sign-off runs sp7, sg3 and se6).
+  against the reference model on the RTL and on the final netlists of
+  runs m1, n4 and q4 (the bench and gate-level checks of sign-off runs
+  sm1, sn4 and sq1), and was on the layouts of releases 1.1 to 1.3
+  (sign-off runs sp7, sg3 and se6).
 * The accumulator-loop report lists every loop endpoint at SS with 5% OCV,
-  none negative: runs/accumulator_loop.txt for `bogra_bme` (192 endpoints,
-  worst +365.7 ps, run m1, `make loop-report`),
-  runs/bogra_bme_p4_eco1/accumulator_loop.txt for revision 2 of
-  `bogra_bme_p4` (256 endpoints, worst +160.1 ps, run k4) and
+  none negative (`make loop-report`): runs/accumulator_loop.txt for
+  `bogra_bme` (192 endpoints, worst +365.7 ps, run m1),
+  runs/bogra_bme_p4/accumulator_loop.txt for revision 2 of `bogra_bme_p4`
+  (256 endpoints, worst +130.1 ps, run n4) and
   runs/bogra_bme_p4_1g1/accumulator_loop.txt for the speed grade (256
-  endpoints at 0.909 ns, worst +101.0 ps, run h2).
+  endpoints at 0.909 ns, worst +134.1 ps, run q4).
 
 ## Hand-off views
 
@@ -219,7 +238,7 @@ own checks and then the sign-off command. The flow stages are `make
 synth`, `floorplan`, `place`, `cts`, `route` and `final`, then `eco` for
 the four-panel levels (a repair on the routed database that routes every
 net again, about an hour and 28 GB), then `hold` for `bogra_bme_p4`
-(threshold-voltage swaps for hold; it fails on run n4, see Status) and
+(threshold-voltage swaps for hold, RVT included, about 12 minutes) and
 `vt` for the speed grade, each with `LEVEL=`. Each reruns when the content of its inputs changes. Run m1
 of `bogra_bme` took 3 h 25 min to GDS at `NUM_CORES=4`, 2 h 24 min of it in
 detailed routing. A detailed route of a four-panel level takes about 28 GB,
