@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release.rst : release records 1.0 to 1.4
+.. release.rst : release records 1.0 to 1.6
 .. ===========================================================================
 
 =====================================
-Release records 1.0 to 1.4
+Release records 1.0 to 1.6
 =====================================
 
 1. Release
@@ -334,8 +334,121 @@ final netlist (the bench and gate-level checks of sm1 and sm3), and
 runs/accumulator_loop.txt lists all 192 accumulator-loop endpoints of run
 m1 at SS with 5% OCV, the worst at +365.7 ps.
 
-The layouts of ``bogra_bme_p4`` (revision 2) and ``bogra_bme_p4_1g1`` with
-the mend are not finished (runs n1 and q1), so releases 1.3 and 1.2 stay
-their latest releases, and both carry the fault. Releases 1.0 to 1.3 are
-rebuilt from their own commits; at later commits the RTL of every level
-has changed.
+At this release the layouts of ``bogra_bme_p4`` (revision 2) and
+``bogra_bme_p4_1g1`` with the mend were not finished (runs n1 and q1);
+releases 1.5 and 1.6 (sections 9 and 10) give them the mend. Releases 1.0
+to 1.3 are rebuilt from their own commits; at later commits the RTL of
+every level has changed.
+
+9. Release 1.5: ``bogra_bme_p4_1g1`` with the abort mend
+========================================================
+
+Release 1.5 is commit 3f0e429. It gives the speed grade the abort mend on
+the layout of run q4 (runs/abort_mend/record.rst, section 6), which its
+flow built from a fresh clone with an empty build folder at commit
+e65a6d7. The commits after it up to 3f0e429 changed no input of a
+``bogra_bme_p4_1g1`` flow stage: ``make signoff`` at 3f0e429 found every
+stage up to date, as did ``make views``, ``make loop-report`` and ``make
+picture`` at 8180b94.
+
+==========  ==============================================  ================================================
+Run         Command                                         Verdict
+==========  ==============================================  ================================================
+sq1         ``signoff run signoff/bogra_bme_p4_1g1.toml     ``SIGNOFF PASS bogra_bme_p4_1g1: 28 passed``,
+            --record``                                      record written into runs/signoff.csv
+sq2         ``signoff run signoff/bogra_bme_p4_1g1.toml     ``SIGNOFF PASS bogra_bme_p4_1g1: 29 passed``,
+            --release`` at 8180b94                          the release bars met and nothing open
+sq3         ``make signoff LEVEL=bogra_bme_p4_1g1`` at      Every stage up to date, own checks PASS, then
+            3f0e429                                         ``SIGNOFF PASS bogra_bme_p4_1g1: 29 passed``,
+                                                            its record check against sq1's rows
+sq4         ``signoff run signoff/bogra_bme_p4_1g1.toml     ``SIGNOFF PASS bogra_bme_p4_1g1: 29 passed``,
+            --release`` at 3f0e429, beside sq3              the release bars met and nothing open
+==========  ==============================================  ================================================
+
+``make views LEVEL=bogra_bme_p4_1g1 SIGNOFF_RUN=build/signoff/sq1`` ran
+whole on run q4 at 8180b94 in 7 minutes and wrote the files of release
+1.2 into ``build/views/bogra_bme_p4_1g1/``. Its checks, among other
+lines::
+
+    view_check_lef: pins LEF 422, GDS 422, only in LEF 0, only in GDS 0
+    view_check_lef: pin layers (LEF/GDS) M4 293/293, M5 127/127, M9 2/2
+    view_check_lef: PASS
+    view_check_liberty:   core_rst_n -> desc_ready: combinational, rise 67.7, fall 75.0 at the least load
+    view_check_liberty: PASS
+    view_check_sdc: func   SS      setup           9.143        9.143        +0.000      ok
+    view_check_sdc: func   FF      hold            11.080       11.079       -0.001      ok
+    view_check_sdc: shift  SS      setup           1842.042     1842.043     +0.001      ok
+    view_check_sdc: PASS (within 1 ps)
+    views: PASS, build/views/bogra_bme_p4_1g1
+
+The Liberty line is that of SS. All 36 comparisons of the stand-alone SDC
+with sign-off agreed within 1 ps (the largest difference 0.043 ps).
+
+Both results of the statement of work hold on this layout at 1.1 GHz: the
+directed zero-power sweep passed bit-exact against the model on the RTL
+and on the final netlist (the bench and gate-level checks of sq1), and
+runs/bogra_bme_p4_1g1/accumulator_loop.txt lists all 256
+accumulator-loop endpoints of run q4 at SS with 5% OCV at 0.909 ns, the
+worst at +134.1 ps. That file and runs/bogra_bme_p4_1g1/layout.png held
+run h2's at release 1.2, and hold them at its commit.
+
+10. Release 1.6: ``bogra_bme_p4`` revision 2 with the abort mend
+================================================================
+
+Release 1.6 is commit 3f0e429 as well. It gives revision 2 of
+``bogra_bme_p4`` (with ECO 1's ``SATURATED`` bit and ``ID`` version 0x02
+in its RTL) the abort mend, on the layout of run n4, which its flow built
+from a fresh clone with an empty build folder at commit e65a6d7 up to the
+repair stage; its last stage, ``hold``, ran at 1ac8294
+(runs/abort_mend/record.rst, section 6). The commits after 1ac8294 up to
+3f0e429 changed no input of a ``bogra_bme_p4`` flow stage, and ``make
+signoff`` at 3f0e429 found every stage up to date.
+
+==========  ==============================================  ================================================
+Run         Command                                         Verdict
+==========  ==============================================  ================================================
+sn4         ``signoff run signoff/bogra_bme_p4.toml         ``SIGNOFF PASS bogra_bme_p4: 28 passed``, record
+            --record`` at 1ac8294                           written into runs/signoff.csv
+sn5         ``make signoff LEVEL=bogra_bme_p4`` at          Every stage up to date, own checks PASS, then
+            3f0e429                                         ``SIGNOFF PASS bogra_bme_p4: 29 passed``, its
+                                                            record check against sn4's rows
+sn6         ``signoff run signoff/bogra_bme_p4.toml         ``SIGNOFF PASS bogra_bme_p4: 29 passed``, the
+            --release`` at 3f0e429, beside sn5              release bars met and nothing open
+==========  ==============================================  ================================================
+
+``make views SIGNOFF_RUN=build/signoff/sn4`` ran whole on run n4 at
+1ac8294 in 6 minutes and wrote the files of release 1.1 into
+``build/views/bogra_bme_p4/``; the timing models read the RVT Liberty as
+well, for the two RVT cells. Its checks, among other lines::
+
+    view_check_lef: pins LEF 422, GDS 422, only in LEF 0, only in GDS 0
+    view_check_lef: pin layers (LEF/GDS) M4 293/293, M5 127/127, M9 2/2
+    view_check_lef: PASS
+    view_check_liberty:   core_rst_n -> desc_ready: combinational, rise 68.4, fall 75.6 at the least load
+    view_check_liberty: PASS
+    view_check_sdc: func   SS      setup           17.656       17.656       +0.000      ok
+    view_check_sdc: func   FF      hold            4.835        4.835        +0.000      ok
+    view_check_sdc: shift  SS      setup           1834.731     1834.731     +0.000      ok
+    view_check_sdc: PASS (within 1 ps)
+    views: PASS, build/views/bogra_bme_p4
+
+Both results of the statement of work hold on this layout: the directed
+zero-power sweep passed bit-exact against the model on the RTL and on the
+final netlist (the bench and gate-level checks of sn4), and
+runs/bogra_bme_p4/accumulator_loop.txt lists all 256 accumulator-loop
+endpoints of run n4 at SS with 5% OCV, the worst at +130.1 ps. That file
+and runs/bogra_bme_p4/layout.png held run d3's at release 1.1.
+
+Hold at FF is +4.8 ps on one scan path, the smallest margin of any
+release: under the 6 ps by which hold is assumed to read worse in flat
+timing at a chip top (integration notes, section 4), though inside the
+SDC's 8 ps of hold uncertainty. The hold stage cannot slow that path
+further; a delay cell on its ``SI`` net by a routed ECO would.
+
+Releases 1.0 to 1.4 are unchanged and are rebuilt from their own commits.
+From release 1.4 (de8adca) to 3f0e429, ``git diff`` shows changes to the
+Makefile (the hold stage and ``bogra_bme_p4``'s last stage), to
+``bogra_bme_p4``'s flow settings and hold script, to the own-check and
+view scripts, and to the records; no file that a ``bogra_bme`` flow stage
+reads (RTL, constraints, flow/config.mk and its hooks) changed. Run m1's
+stamps are not on this machine, so the digests were not compared.

@@ -145,6 +145,10 @@ sn3 (record of n4)        4        hold    +17.7       0          +4.8       n/a
 sq2 (release, q4)         4        vt      +9.1        0          +11.1      n/a       0      SIGNOFF PASS 29, release bars
 n4, hold at 10 ps         4        hold    +17.7       0          +4.8       n/a       0      2 cells to RVT
 sn4 (record of n4)        4        hold    +17.7       0          +4.8       n/a       0      SIGNOFF PASS 28, own PASS
+sn5 (make signoff, n4)    4        hold    +17.7       0          +4.8       n/a       0      own PASS, SIGNOFF PASS, 29
+sn6 (release, n4)         4        hold    +17.7       0          +4.8       n/a       0      SIGNOFF PASS, release bars
+sq3 (make signoff, q4)    4        vt      +9.1        0          +11.1      n/a       0      own PASS, SIGNOFF PASS, 29
+sq4 (release, q4)         4        vt      +9.1        0          +11.1      n/a       0      SIGNOFF PASS, release bars
 ========================  =======  ======  ==========  =========  =========  ========  =====  ===========================
 
 The records of these runs are trial_synthesis.rst, placement.rst,
@@ -174,7 +178,10 @@ Release 1.0 is commit c570a61, with the layout of run c2 and sign-off runs
 so7 and so8 (release.rst). Release 1.1 is commit 32aa076, which adds the
 four-panel level with the layout of run d3 and sign-off runs sp7 and sp8.
 Release 1.2 is commit 544dcb7, which adds the speed grade with the layout
-of run h2 and sign-off runs sg4 and sg5.
+of run h2 and sign-off runs sg4 and sg5. Releases 1.5 and 1.6 are commit
+3f0e429, with the layouts of runs q4 and n4 and the abort mend: sign-off
+runs sq3 and sn5 are ``make signoff`` there, and sq4 and sn6 its
+``--release`` runs.
 
 Runs x1 to x10, k1, k2, k4 and se1 to se8 (but se3, the timing run of
 repair e3) are those of ECO 1 on ``bogra_bme_p4``, recorded in

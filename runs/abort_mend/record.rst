@@ -293,3 +293,10 @@ PASS bogra_bme_p4_1g1: 29 passed``, the release bars met and nothing open.
 passed its checks on q4, ``make loop-report`` wrote
 runs/bogra_bme_p4_1g1/accumulator_loop.txt (256 endpoints at 0.909 ns,
 worst +134.1 ps) and ``make picture`` its layout picture.
+
+At commit 3f0e429, ``make signoff`` found every stage up to date in both
+clones, passed the own checks and ended with ``SIGNOFF PASS``, 29 passed,
+for ``bogra_bme_p4`` (run sn5) and ``bogra_bme_p4_1g1`` (run sq3); the
+``--release`` runs beside them, sn6 and sq4, passed with the release bars
+met and nothing open. Both layouts are releases 1.6 and 1.5
+(runs/release.rst, sections 9 and 10).

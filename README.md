@@ -54,12 +54,13 @@ before the mend.
 | Level | Layout with the mend | Signed off | Layout without the mend |
 |---|---|---|---|
 | `bogra_bme` | run m1 | yes, sign-off runs sm1 to sm3 (release 1.4) | release 1.0 (run c2) |
-| `bogra_bme_p4`, revision 2 | run n4 | yes, sign-off run sn4 (`--record`), own checks pass, views pass | release 1.3 (run k4) |
-| `bogra_bme_p4_1g1` | run q4 | yes, sign-off runs sq1 (`--record`) and sq2 (`--release`), own checks pass, views pass | release 1.2 (run h2) |
+| `bogra_bme_p4`, revision 2 | run n4 | yes, sign-off runs sn4 to sn6 (release 1.6) | release 1.3 (run k4) |
+| `bogra_bme_p4_1g1` | run q4 | yes, sign-off runs sq1 to sq4 (release 1.5) | release 1.2 (run h2) |
 
-Every level now has a signed-off layout with the mend. Runs n4 and q4
-started from fresh clones with empty build folders at commit e65a6d7,
-with one detailed route at a time (a four-panel route takes about 30 GB).
+Every level now has a signed-off and released layout with the mend:
+releases 1.4, 1.5 and 1.6. Runs n4 and q4 started from fresh clones
+with empty build folders at commit e65a6d7, with one detailed route at a
+time (a four-panel route takes about 30 GB).
 q4's layout passed sign-off run sq1 (`--record`, `SIGNOFF PASS
 bogra_bme_p4_1g1: 28 passed`; setup +9.1 ps at 0.909 ns, hold +11.1 ps),
 its `--release` run sq2 at commit 8180b94 (`SIGNOFF PASS
@@ -75,17 +76,13 @@ it also slowed an inverter of the register file's done toggle (+9.6 to
 +16.0 ps); the scan path stays at +4.8 ps, since its only cell, the
 register, has no slower twin. Sign-off run sn4 then passed (`SIGNOFF
 PASS bogra_bme_p4: 28 passed`; setup +17.7 ps, hold +4.8 ps), and so did
-the own checks and views.
-runs/abort_mend/record.rst, section 6, holds the runs. The released
-layouts of the four-panel levels (releases 1.2 and 1.3) still carry the
-fault.
+the own checks and views. At commit 3f0e429, `make signoff` and a
+`--release` run passed for both four-panel levels (runs/release.rst,
+sections 9 and 10). runs/abort_mend/record.rst, section 6, holds the
+runs. Releases 1.2 and 1.3 still carry the fault.
 
 What is still open or unchecked:
 
-* `bogra_bme_p4` with the mend (run n4) has its sign-off with
-  `--record` (sn4), but not yet a `--release` run or a `make signoff` at
-  a release commit, so it is not a release; nor is `bogra_bme_p4_1g1`
-  (run q4) until `make signoff` runs at a release commit.
 * n4's hold slack, +4.8 ps at FF on one scan path after the SDC's 8 ps
   of hold uncertainty, is the smallest of the levels and under the 6 ps
   of hold loss assumed for flat timing at a chip top (below), which would
@@ -126,6 +123,8 @@ CI runs; CI has not been run again on a clean clone since.
 | 1.2 | 544dcb7 | `bogra_bme_p4_1g1` | run h2 | sg4, sg5 | no |
 | 1.3 | 55b5df7 | `bogra_bme_p4`, revision 2 (ECO 1 on run d3) | run k4 | se7, se8 | no |
 | 1.4 | de8adca | `bogra_bme` | run m1 | sm1, sm2, sm3 | yes |
+| 1.5 | 3f0e429 | `bogra_bme_p4_1g1` | run q4 | sq1 to sq4 | yes |
+| 1.6 | 3f0e429 | `bogra_bme_p4`, revision 2 | run n4 | sn4, sn5, sn6 | yes |
 
 runs/release.rst records each release, its sign-off runs and views. A
 release is the commit named: its flow stages rebuild its layout, and later
