@@ -108,11 +108,9 @@ What is still open or unchecked:
 Flat timing across a hierarchy does not apply: each level is one flat
 block.
 
-CI (`make ci`) passed on a clean clone at commit 765499a with an empty
-HOME: `ci: 16 passed, 0 failed`, in 53 minutes beside run n1's detailed
-route. The later commits change records, documents, runs/signoff.csv,
-the hold stage of `bogra_bme_p4` and the own-check scripts, none of which
-CI runs; CI has not been run again on a clean clone since.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone at commit
+3f0e429 with an empty HOME: `ci: 16 passed, 0 failed`, in 27 minutes
+beside no other run. The later commits change records and documents only.
 
 ## Releases
 
