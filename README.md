@@ -57,29 +57,22 @@ before the mend.
 | `bogra_bme_p4`, revision 2 | run n4 | yes, sign-off runs sn4 to sn6 (release 1.6) | release 1.3 (run k4) |
 | `bogra_bme_p4_1g1` | run q4 | yes, sign-off runs sq1 to sq4 (release 1.5) | release 1.2 (run h2) |
 
-Every level now has a signed-off and released layout with the mend:
-releases 1.4, 1.5 and 1.6. Runs n4 and q4 started from fresh clones
-with empty build folders at commit e65a6d7, with one detailed route at a
-time (a four-panel route takes about 30 GB).
-q4's layout passed sign-off run sq1 (`--record`, `SIGNOFF PASS
-bogra_bme_p4_1g1: 28 passed`; setup +9.1 ps at 0.909 ns, hold +11.1 ps),
-its `--release` run sq2 at commit 8180b94 (`SIGNOFF PASS
-bogra_bme_p4_1g1: 29 passed`), its own checks and its views. n4's repair
-stage left one scan path in panel 1 at -2.8 ps of hold at FF (sign-off
-run sn2 failed on it alone). The last stage of `bogra_bme_p4`, `make
-hold` (flow/bogra_bme_p4/hold.tcl), gives a cell of each path short of
-hold its slower threshold-voltage twin on the routed layout, with no
-wire changed. With the RVT flavour loaded for it (commit 8a36a33) it
-gave the launching register its RVT twin, which took the path to +4.8
-ps (sign-off run sn3 passed). At commit 1ac8294, with a target of 10 ps,
-it also slowed an inverter of the register file's done toggle (+9.6 to
-+16.0 ps); the scan path stays at +4.8 ps, since its only cell, the
-register, has no slower twin. Sign-off run sn4 then passed (`SIGNOFF
-PASS bogra_bme_p4: 28 passed`; setup +17.7 ps, hold +4.8 ps), and so did
-the own checks and views. At commit 3f0e429, `make signoff` and a
-`--release` run passed for both four-panel levels (runs/release.rst,
-sections 9 and 10). runs/abort_mend/record.rst, section 6, holds the
-runs. Releases 1.2 and 1.3 still carry the fault.
+Every level has a signed-off and released layout with the mend: releases
+1.4, 1.5 and 1.6. Runs n4 and q4 built the four-panel levels from fresh
+clones with empty build folders at commit e65a6d7, with one detailed
+route at a time (a four-panel route takes about 30 GB). The speed grade
+(run q4) is signed off at 0.909 ns with setup +9.1 ps and hold +11.1 ps
+(sign-off run sq1). `bogra_bme_p4` (run n4) is signed off at 1.0 ns with
+setup +17.7 ps and hold +4.8 ps (sign-off run sn4). Its last stage, `make
+hold` (flow/bogra_bme_p4/hold.tcl), gives a cell of each path under 10 ps
+of hold its slower threshold-voltage twin on the routed layout, with no
+wire changed. On n4 it gave two cells their RVT twin: the launching
+register of a scan path in panel 1, which the repair stage's routing had
+left at -2.8 ps, and an inverter of the register file's done toggle.
+At commit 3f0e429, `make signoff` and a `--release` run passed for both
+four-panel levels (runs/release.rst, sections 9 and 10), and their own
+checks and views passed. runs/abort_mend/record.rst, section 6, holds
+the runs. Releases 1.2 and 1.3 still carry the fault.
 
 What is still open or unchecked:
 
@@ -235,7 +228,7 @@ own checks and then the sign-off command. The flow stages are `make
 synth`, `floorplan`, `place`, `cts`, `route` and `final`, then `eco` for
 the four-panel levels (a repair on the routed database that routes every
 net again, about an hour and 28 GB), then `hold` for `bogra_bme_p4`
-(threshold-voltage swaps for hold, RVT included, about 12 minutes) and
+(threshold-voltage swaps for hold, RVT included, 8 to 12 minutes on n4) and
 `vt` for the speed grade, each with `LEVEL=`. Each reruns when the content of its inputs changes. Run m1
 of `bogra_bme` took 3 h 25 min to GDS at `NUM_CORES=4`, 2 h 24 min of it in
 detailed routing. A detailed route of a four-panel level takes about 28 GB,
