@@ -214,9 +214,11 @@ with ``make views LEVEL=bogra_bme_p4`` writing the same set of files into
 ``build/views/bogra_bme_p4/``. Its ports differ only in the width of
 ``re_tdata`` (256 bits), its clocks, resets, test mode, port budgets and
 feed-through arcs are those of sections 2 to 6, and it holds eight
-``fakeregfile_128x64`` banks and the sequence store. It is release 1.1,
-signed off on run d3 (sign-off runs sp7 and sp8), whose figures are listed
-below.
+``fakeregfile_128x64`` banks and the sequence store. The figures below
+are those of release 1.1, revision 1 without the abort mend, signed off on
+run d3 (sign-off runs sp7 and sp8). The level's layout with the abort mend
+is release 1.6 (run n4, revision 2, section 10), whose figures are in its
+release record; its pins are those listed below.
 
 ==================================  ==================  ==================
 Figure (run d3)                     SS                  FF
@@ -232,7 +234,8 @@ Worst hold slack                    +19.3 ps            +9.4 ps
 descriptor pins on the border of panels 1 and 2, and not at the south-west
 corner. The stream pins of panel p lie on the west edge in its stripe,
 panel 0 at the north. The pins are listed below from the final layout
-(script ``pin_map.tcl``).
+of run d3 (script ``pin_map.tcl``); the script prints the same table on
+run n4's final layout.
 
 ========================  =====  ==========  ======  ==================
 Ports                      Pins  Edge        Layer   Span (um)
@@ -312,7 +315,9 @@ release 1.1's layout, which kept the placement and clock tree too, and
 delivered its views with ``make views LEVEL=bogra_bme_p4_eco1`` at commit
 55b5df7, where that level was still built. Later layouts of revision 2 are
 built by the flow from the RTL with ``SATURATION`` = 1, with every port at
-release 1.1's place, and none of them is signed off yet.
+release 1.1's place. Release 1.6 (run n4) is one of them, signed off, with
+the abort mend (interface specification, section 4.5); it is the revision 2
+layout to integrate.
 The two revisions must not be mixed in one library, since their views
 carry one cell name. Firmware tells them apart by ``ID``: version 0x01 is
 revision 1, 0x02 revision 2, whose ``RESULT_SWEEP`` bit 16 is

@@ -417,7 +417,7 @@ sn6         ``signoff run signoff/bogra_bme_p4.toml         ``SIGNOFF PASS bogra
 ==========  ==============================================  ================================================
 
 ``make views SIGNOFF_RUN=build/signoff/sn4`` ran whole on run n4 at
-1ac8294 in 6 minutes and wrote the files of release 1.1 into
+1ac8294 in 6 minutes and wrote the same set of files as release 1.1 into
 ``build/views/bogra_bme_p4/``; the timing models read the RVT Liberty as
 well, for the two RVT cells. Its checks, among other lines::
 
